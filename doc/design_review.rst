@@ -1,0 +1,169 @@
+Plan review
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through it
+later. Each row gives the failing case as it stood in the plan, its severity,
+what the design does about it, and the test or run that covers it. Bench runs
+are named as in *Challis-TSVAD verification*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The input FIFO's almost-empty flag raised the global stall, so the
+       last beats of a frame waited for the next hop, 10 ms later, and the
+       last frame of a stream never left. A sustained workload cannot show
+       it.
+     - serious
+     - The input FIFO never stalls a running frame. A frame starts only when
+       it is whole in the FIFO, which holds two; the stall comes from the
+       output FIFO alone.
+     - bench run ``hop``: each frame's gains leave within 1,600 cycles of
+       its last input beat
+   * - R2
+     - The GRU candidate summed the context and state products in one
+       accumulator, so r could not reach the state part alone, and INT8 and
+       Q1.15 products shared one scale.
+     - serious
+     - Each gate has a context part and a state part with scales of their
+       own; r multiplies the state part of n only; n has its own recurrent
+       bias.
+     - bench run ``workload`` bit-exact against the model; the model's GRU
+       against a floating-point GRU in the model self-check
+   * - R3
+     - With one valid slot or one dominant score, p = 1.0 wrapped to -1.0 on
+       the 17-bit operand; a sigmoid reaching 1.0 wrapped Q1.15.
+     - serious
+     - p saturates at 0xFFFF; the sigmoid tops out at 32,767 and tanh at
+       +-32,766; exponents keep a 17th bit.
+     - bench run ``softmax`` (cases one_slot, dominant, ring with all 128
+       scores equal)
+   * - R4
+     - Synchronous resets could not reach registers behind closed clock
+       gates; rst_n during a stall left the stall copies at 1 and the old
+       frame resumed.
+     - serious
+     - Each domain's registered reset opens every clock gate of the domain;
+       the stall copies are held at 0 during rst_n.
+     - bench run ``resets`` (rst_n during a stall and at random points);
+       the four-state reset simulation
+   * - R5
+     - Framing by beat count shifted every later frame after a cut or
+       malformed frame, with no error.
+     - serious
+     - Frames are delimited by tlast; a frame whose tlast is not on its
+       eighth beat is dropped whole with an error bit and the interrupt.
+     - bench runs ``malformed`` and ``resets``
+   * - R6
+     - rst_n during a window access lost a write behind an OKAY, or left a
+       read without a response.
+     - serious
+     - An access in flight at rst_n is answered SLVERR and leaves the row
+       wholly old or wholly new; none is accepted during rst_n.
+     - bench run ``resets`` (rst_n in each cycle of a window read and
+       write)
+   * - R7
+     - Reset ports used combinationally left -109 ps and -378 ps at the
+       port budgets; a stream feedthrough left 122 ps.
+     - serious
+     - Each reset is captured by a register at its pin and the readies are
+       gated by that register; no combinational path runs from an input to
+       an output.
+     - sign-off timing (slack, port budgets)
+   * - R8
+     - In the N orientation the SRAM control pins sat 84 um up a blocked
+       channel: about 95 ps of clock stub and no room for hold buffers.
+     - serious
+     - The SRAMs are placed S and FS, control pins at the channel mouth.
+     - CI floorplan check (orientations); sign-off clock and slack checks
+   * - R9
+     - The schedule undercounted the 32-value holding drains.
+     - minor
+     - Rows corrected; bias loads added; about 1,486 of 1,600 cycles.
+     - bench figure ``frame_cycles``
+   * - R10
+     - Flop estimates missed the data widths of scores and the held z and r.
+     - minor
+     - Scores are requantized to 16 bits before storage; the estimates were
+       raised.
+     - cell count at the first synthesis (runs/)
+   * - R11
+     - The locked cell count of 100,000 lets the size check pass 150,000
+       cells.
+     - serious as raised
+     - Not changed. The locked figure is a ceiling at twice the estimate,
+       since synthesis settings alone move the count by half. The count
+       against 50,000 is the project's own, at the first synthesis.
+     - first synthesis count in runs/
+   * - R12
+     - The sign-off power adds 2 mW to the fakeram's own Liberty power, so
+       each SRAM counts about 5 mW, not 2.
+     - minor
+     - Kept, because it is stricter. The power figures say how SRAM power is
+       counted.
+     - sign-off power and IR drop
+   * - R13
+     - The stall and broadcast report was to show fanout within the limits,
+       but no fanout limit was set.
+     - minor
+     - A max fanout of 32 in the SDC and in the limits.
+     - sign-off electrical check; the stall and broadcast report
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A stall left on by an almost-full output FIFO after the last frame
+       held a pair's SRAM enable off, so a window write to the idle engine
+       was lost behind OKAY, or every window access got SLVERR until the
+       DSP read its gains.
+     - serious
+     - The stall acts only while a frame runs, and window accesses do not
+       pass through it. The sequencer reaches idle with the output FIFO
+       almost full.
+     - bench run ``resets``: window write and read-back with the output
+       held not ready after a frame
+   * - S2
+     - Window reads had no rule; a read during a stalled frame replaced the
+       SRAM's held read data and corrupted the frame.
+     - serious
+     - Reads follow the write rule: SLVERR unless the engine is disabled and
+       idle, with no SRAM access. Reads are started by a WIN_CMD write, so
+       they are ordered with CTRL writes.
+     - bench run ``registers``
+   * - S3
+     - ENROLL_VALID could change inside a frame, so the slot holding the
+       maximum could drop out of the sum, leaving a sum of 0.
+     - serious
+     - ENROLL_VALID is copied with the scales at frame start and the frame
+       uses only the copy.
+     - bench run ``resets`` (cfg_rst_n in mid-frame, bit-exact)
+   * - S4
+     - cfg_rst_n during a window write cleared the staging row while the
+       core was still writing it, storing a damaged row.
+     - serious
+     - The core side takes the address and the whole row with the request;
+       the row ends wholly old or wholly new; the response is dropped and
+       the 4-phase handshake keeps a late completion from answering a later
+       access.
+     - bench run ``resets`` (cfg_rst_n in each cycle of a window write,
+       row read back)

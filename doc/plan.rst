@@ -1,0 +1,394 @@
+Challis-TSVAD specification
+===========================
+
+Challis-TSVAD is the target-speaker voice activity and gain engine of a
+headset and conferencing audio SoC. Every 10 ms hop the DSP cluster streams
+in a 64-element INT8 speaker embedding. The engine projects it to a query, a
+key and a value, scores the query against 128 cached keys, forms a
+softmax-weighted context, runs a 32-unit GRU on that context and streams out
+64 band gains and a presence score. It runs each hop in a burst at core_clk
+and then idles behind its enable.
+
+The block is hardened flat on ASAP7 at 1.1 GHz (909 ps at the slow corner,
+0.63 V, 100 C) with about 50,000 standard cells and ten fakeram_256x128
+SRAMs, one instance per chip. Ports, registers and the stream formats are in
+*Challis-TSVAD interface*.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - embedding ``x``, query ``q``, key ``k``, value ``v``, context ``c``
+     - INT8
+   * - weights
+     - INT8
+   * - biases
+     - INT32
+   * - accumulators
+     - INT32, wrapping
+   * - scaled score ``s``
+     - INT16, in units of 1/64 of a power of two
+   * - exponent ``e``
+     - 17-bit unsigned, Q0.16, 65,536 is 1.0
+   * - probability ``p``
+     - 16-bit unsigned, Q0.16, at most 0xFFFF
+   * - gate pre-activations
+     - INT16, Q4.11
+   * - GRU state ``h``, gates ``z`` and ``r``, candidate ``n``, gains,
+       presence
+     - INT16, Q1.15, within -32,767 to 32,767
+
+Requantization
+~~~~~~~~~~~~~~
+
+Every accumulation ends in the shared requantizer. With a 16-bit unsigned
+scale ``S`` and a shift ``N`` (0 to 31) from the step's SCALE register, an
+INT32 accumulator ``a`` becomes
+
+.. code-block:: text
+
+   t = a * S                                  (exact, 48 bits)
+   m = |t|
+   if N > 0:  m = (m + 2^(N-1)) >> N          (round half away from zero)
+   r = sign(t) * m
+   y = clamp(r, lo, hi)
+
+with ``lo, hi`` = -128, 127 for INT8 results and -32,768, 32,767 for INT16
+results. The same rounding, written ``rnd(t, N)`` below, is used wherever a
+product is shifted down.
+
+Function
+--------
+
+Projection
+~~~~~~~~~~
+
+.. code-block:: text
+
+   q[o] = R8(sum_i Wq[o][i] * x[i], step 0)      o, i = 0 .. 63
+   k[o] = R8(sum_i Wk[o][i] * x[i], step 1)
+   v[o] = R8(sum_i Wv[o][i] * x[i], step 2)
+
+The projections have no bias. The current frame's ``k`` and ``v`` are
+written into its recent-frame slot before the scores are computed.
+
+Slots
+~~~~~
+
+K and V hold 128 slots. Slots 0 to 31 are enrollment slots, written by
+software and marked valid in ENROLL_VALID. Slots 32 to 127 are a ring of
+recent frames. After ``rst_n`` the ring is empty and the next slot is 32.
+Each computed frame writes slot ``32 + (f mod 96)``, where ``f`` counts
+computed frames since ``rst_n``, and the ring fill becomes
+``min(f + 1, 96)``. A frame's valid set is the enrollment slots marked in its
+copy of ENROLL_VALID, and the ring slots ``32 .. 32 + fill - 1`` after its own
+write, so the current frame is always in it.
+
+Scores and softmax
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   score[j] = sum_i q[i] * K[j][i]                 (21 bits)
+   s[j]     = R16(score[j], step 3)                 j = 0 .. 127
+   smax     = max of s[j] over the valid set
+   d[j]     = smax - s[j]                           (0 .. 65,535)
+   e[j]     = EXP[d[j] mod 64] >> (d[j] div 64)     if j valid and d[j] div 64 < 17
+            = 0                                     otherwise
+   sum      = sum of e[j]                           (65,536 .. 2^23)
+
+``EXP[f] = round(65536 * 2^(-f/64))`` for ``f`` = 0 to 63, so ``EXP[0]`` is
+65,536 and the slot with the largest score always contributes exactly 1.0.
+The table is listed in the reference model.
+
+The reciprocal of ``sum`` comes from a 64-entry table and one Newton step:
+
+.. code-block:: text
+
+   k   = position of the leading one of sum          (16 .. 23)
+   m   = sum >> (k - 15)                             (32,768 .. 65,535, Q1.15)
+   r0  = RCP[(m >> 9) mod 64]                        (Q0.16)
+   t   = (m * r0) >> 15                              (Q1.16)
+   r1  = min((r0 * (131072 - t)) >> 16, 65535)       (Q0.16)
+   p[j] = min((e[j] * r1 + 2^(k-1)) >> k, 65535)
+
+``RCP[i] = round(4194304 / (64 + i + 0.5))``, the reciprocal of the centre of
+the table's interval in Q0.16. Every shift right of a product here truncates
+toward minus infinity, and every operand is non-negative. A slot that is not
+valid has ``p = 0``.
+
+Context
+~~~~~~~
+
+.. code-block:: text
+
+   c[i] = R8(sum_j p[j] * V[j][i], step 4)         i = 0 .. 63
+
+GRU
+~~~
+
+Each gate is the sum of a context part and a state part, requantized apart
+because their products have different units (INT8 times INT8 against INT8
+times Q1.15). ``h`` is the state from the previous frame, 0 after ``rst_n``.
+
+.. code-block:: text
+
+   az[u] = sat16(R16(sum_i Wz[u][i] c[i] + bz[u], step 5) + R16(sum_j Uz[u][j] h[j], step 6))
+   ar[u] = sat16(R16(sum_i Wr[u][i] c[i] + br[u], step 7) + R16(sum_j Ur[u][j] h[j], step 8))
+   nc[u] = R16(sum_i Wn[u][i] c[i] + bn[u], step 9)
+   nh[u] = R16(sum_j Un[u][j] h[j] + bhn[u], step 10)
+   z[u]  = sigmoid(az[u])
+   r[u]  = sigmoid(ar[u])
+   n[u]  = tanh(sat16(nc[u] + rnd(r[u] * nh[u], 15)))
+   h'[u] = clamp(n[u] + rnd(z[u] * (h[u] - n[u]), 15), -32767, 32767)
+
+for ``u``, ``j`` = 0 to 31 and ``i`` = 0 to 63. ``sat16`` clamps to -32,768
+to 32,767. The update keeps ``h' = (1 - z) n + z h``, and ``r`` reaches only
+the state part of ``n``, as the GRU defines.
+
+Gains and presence
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   gain[b]  = sigmoid(R16(sum_j G[b][j] h'[j] + bg[b], step 11))    b = 0 .. 63
+   presence = sigmoid(R16(sum_j P[j] h'[j] + bp, step 12))
+
+Sigmoid and tanh
+~~~~~~~~~~~~~~~~
+
+Both are piecewise linear and use only shifts and adds. For an input ``a``
+in Q4.11, with ``X = |a|`` (0 to 32,768), the positive half of the sigmoid
+in Q1.15 is
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``X``
+     - ``P(X)``
+     - Slope
+   * - 0 to 2,047
+     - ``16384 + 4X``
+     - 1/4
+   * - 2,048 to 4,778
+     - ``20480 + 2X``
+     - 1/8
+   * - 4,779 to 10,239
+     - ``27648 + (X >> 1)``
+     - 1/32
+   * - 10,240 and above
+     - 32,767
+     - 0
+
+``sigmoid(a) = P(X)`` for ``a >= 0`` and ``32768 - P(X)`` for ``a < 0``, so
+it lies within 1 to 32,767 and never reaches 1.0, which Q1.15 cannot hold.
+The third segment starts where it meets the second, so the curve never
+falls.
+``tanh(a) = 2 P(min(2X, 32768)) - 32768`` for ``a >= 0`` and its negative for
+``a < 0``, which lies within -32,766 to 32,766.
+
+Memory map
+----------
+
+Each pair (W0, W1, W2, K, V) is read as one 32-byte word: the SRAM for MEM
+``2p`` holds bytes 0 to 15 and the one for MEM ``2p+1`` bytes 16 to 31, so
+byte ``l`` of a word goes to lane ``l``. In the tables, "lane-major" means
+that byte ``l`` of word ``base + i`` holds ``M[row0 + l][i]``. Biases are
+INT32, little-endian: the bias of lane ``l`` is bytes ``4(l mod 8)`` to
+``4(l mod 8) + 3`` of word ``base + l div 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Words
+     - Contents
+   * - W0
+     - 0 to 63, 64 to 127
+     - ``Wq`` rows 0 to 31, then rows 32 to 63, lane-major over ``i``
+   * - W0
+     - 128 to 255
+     - ``Wk``, as ``Wq``
+   * - W1
+     - 0 to 127
+     - ``Wv``, as ``Wq``
+   * - W1
+     - 128 to 191
+     - ``Wz``, lane-major over ``i`` (unit ``u`` on lane ``u``)
+   * - W1
+     - 192 to 223
+     - ``Uz``, lane-major over ``j``
+   * - W1
+     - 224 to 255
+     - ``Ur``, lane-major over ``j``
+   * - W2
+     - 0 to 63
+     - ``Wr``
+   * - W2
+     - 64 to 127
+     - ``Wn``
+   * - W2
+     - 128 to 159
+     - ``Un``
+   * - W2
+     - 160 to 191, 192 to 223
+     - ``G`` rows 0 to 31, then rows 32 to 63, lane-major over ``j``
+   * - W2
+     - 224
+     - ``P``: byte ``j`` is ``P[j]``
+   * - W2
+     - 225 to 228
+     - ``bz``
+   * - W2
+     - 229 to 232
+     - ``br``
+   * - W2
+     - 233 to 236
+     - ``bn``
+   * - W2
+     - 237 to 240
+     - ``bhn``
+   * - W2
+     - 241 to 244, 245 to 248
+     - ``bg`` for bands 0 to 31, then 32 to 63
+   * - W2
+     - 249
+     - ``bp`` in bytes 0 to 3, the rest 0
+   * - K
+     - ``2j``, ``2j+1``
+     - key of slot ``j``: elements 0 to 31, then 32 to 63
+   * - V
+     - ``2j``, ``2j+1``
+     - value of slot ``j``, as K
+
+Words 250 to 255 of W2 are not read. The weights take 24 KB and the keys and
+values 16 KB.
+
+Frame schedule
+--------------
+
+At LANES = 32 each lane computes two outputs of a projection (lane ``l``
+gives ``o = l`` and ``o = l + 32``) and one GRU unit or band. The input
+element is broadcast to all lanes in one cycle, so a pass of 64 inputs takes
+64 cycles. Scores and the presence need a sum across lanes, which the adder
+tree gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Q, K and V projections: six passes of 64 broadcasts
+     - 384
+   * - last holding drain, K and V ring writes
+     - 40
+   * - scores: 128 keys, two half words each, through the adder tree
+     - 256
+   * - tree and maximum drain
+     - 8
+   * - exponents, two a cycle, and their sum
+     - 64
+   * - reciprocal and Newton step
+     - 6
+   * - context: two halves of 128 probabilities
+     - 256
+   * - drain and requantization of the context
+     - 10
+   * - bias loads: four words for each of seven biased passes
+     - 28
+   * - GRU gates z, r and n, each a context part (64) and a state part (32)
+     - 288
+   * - nonlinearities and state update
+     - 40
+   * - gains (two passes of 32) and presence
+     - 66
+   * - output tail
+     - 40
+   * - total
+     - about 1,486 of 1,600
+
+A frame starts only when all its beats are in the input FIFO. The FIFO holds
+two frames, so the next frame is buffered while one computes and the
+sustained rate loses nothing. The bench measures the frame period in its
+sustained workload and prints it as ``FIGURE frame_cycles N``.
+
+Stall and broadcast
+-------------------
+
+The stall is raised from the registered almost-full flag of the output FIFO
+(20 of 24 beats, which leaves room for every beat already in flight) and
+only while a frame runs. It freezes every pipeline register and every SRAM
+enable of the engine at the next edge. The input FIFO never stalls a running
+frame; its registered frame-ready flag holds the sequencer at the frame
+start instead.
+
+The stall register has one copy for each lane group, each SRAM pair, the
+softmax unit, the GRU and the sequencer, all computed from the same FIFO
+state and kept apart in synthesis. Each copy drives clock-gate enables and
+its pair's SRAM enables, so no copy drives more than about 16 loads. The
+copies are held at 0 while ``rst_n`` is applied. Window accesses do not pass
+through the stall, since they are accepted only while the engine is idle.
+
+The broadcast operand (17 bits, signed) is read from the operand file into a
+root register and then into one copy for each lane group, placed with its
+group. An SRAM or operand-file read reaches the accumulators in at most 8
+cycles. The SRAMs hold their read data while their enable is low, as
+compiled SRAMs do; the stall relies on this, and it is an assumption on the
+macro that the project's SRAM model states.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the south edge. ``cfg_clk`` is ``core_clk`` through a
+clock gate enabled by ``cfg_clk_en``, so both clocks are one tree and paths
+between them are ordinary timed paths with no exception. Events from
+core_clk to cfg_clk (frame done, frame dropped, window done) are held as
+levels until the cfg_clk side acknowledges them. Clock gates are used for
+every lane and register group; in shift mode ``scan_en`` opens them all.
+
+Each reset port is captured by a register beside its pin, and that register
+drives its domain. Because the resets are synchronous, each domain's
+registered reset also opens every clock gate of the domain, so every register
+sees an edge while its reset is applied. The reset behaviour seen at the
+ports, and each reset's minimum length, are in *Challis-TSVAD interface*,
+section "Resets".
+
+Floorplan
+---------
+
+The die is a rectangle about 3:2 wide, fixed at RTL freeze from the measured
+area. At the first estimate (8,000 um2 of cells after scan and 14,045 um2 of
+SRAM, at 52% utilization) the core is about 252 x 168 um.
+
+The ten SRAMs form one row flush with the north core edge, in five pairs
+(W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel
+with a placement blockage. A fakeram_256x128 is 16.72 x 84 um with all its
+pins on M4 at its left edge, and in the N orientation its clock, enable and
+address pins are at the top of that edge. The row is therefore placed upside
+down, the west macro of a pair in S and the east one in FS, so both pin edges
+face the channel, with the control pins at the channel mouth next to the
+logic. The lane array runs west to east right under the row, the central
+units sit between it and the FIFOs, and the control registers lie by the
+AXI4-Lite pins on the lower west edge. Both streams, the clock, the resets
+and scan are on the south edge.
+
+Power and routing
+-----------------
+
+M1 and M2 follow the rails, M5 and M6 carry straps, and M8 and M9 carry the
+block's grid with its pins on M9. Signals route on M1 to M7. Every third M7
+track over the block (x = 0.016 + 0.192 k um from the die origin) is kept
+empty for audio-fabric buses that cross the block. Static IR drop is at most
+2% per rail, with each SRAM counted at 2 mW on top of its Liberty power.
+SLVT cells are at most 28% of all cells.
+
+Scan
+----
+
+Full scan in eight balanced chains, stitched by placement, with synchronous
+resets only. The project's own script swaps flip-flops for scan flip-flops
+and stitches the chains; shift runs at 200 MHz.

@@ -1,0 +1,62 @@
+# Challis-TSVAD: limits from the specification (one flat level)
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+[timing]
+max_fanout = 32
+
+# core_clk at the slow corner; cfg_clk is divided from it by a clock gate
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.818
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# every port: boundary driver and load
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# DSP cluster side (south edge), core_clk
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "rst_n", "cfg_clk_en"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+# audio fabric side (west edge), cfg_clk
+[[timing.port]]
+name = ["s_axil_*", "irq", "cfg_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 0.900]
+
+# one frame of the sustained workload, in core_clk cycles
+[[goal]]
+figure = "bench_frame_cycles"
+max = 1600
