@@ -187,7 +187,8 @@ the presence beat.
      - 1
 
 Gains and presence are Q1.15 in the range 1 to 32,767. The frame sequence
-number counts computed frames from 0 after ``rst_n``, modulo 65,536. The
+number is the number of frames computed since ``rst_n`` before this one,
+modulo 65,536, so the first frame after ``rst_n`` carries 0. The
 output FIFO holds 24 beats. ``m_axis_tvalid`` never drops without a transfer
 except at ``rst_n``.
 

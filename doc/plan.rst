@@ -83,7 +83,8 @@ K and V hold 128 slots. Slots 0 to 31 are enrollment slots, written by
 software and marked valid in ENROLL_VALID. Slots 32 to 127 are a ring of
 recent frames. After ``rst_n`` the ring is empty and the next slot is 32.
 Each computed frame writes slot ``32 + (f mod 96)``, where ``f`` counts
-computed frames since ``rst_n``, and the ring fill becomes
+computed frames since ``rst_n`` without wrapping (the hardware keeps a ring
+pointer that steps from 127 back to 32), and the ring fill becomes
 ``min(f + 1, 96)``. A frame's valid set is the enrollment slots marked in its
 copy of ENROLL_VALID, and the ring slots ``32 .. 32 + fill - 1`` after its own
 write, so the current frame is always in it.
@@ -93,7 +94,7 @@ Scores and softmax
 
 .. code-block:: text
 
-   score[j] = sum_i q[i] * K[j][i]                 (21 bits)
+   score[j] = sum_i q[i] * K[j][i]                 (22 bits)
    s[j]     = R16(score[j], step 3)                 j = 0 .. 127
    smax     = max of s[j] over the valid set
    d[j]     = smax - s[j]                           (0 .. 65,535)
@@ -119,7 +120,9 @@ The reciprocal of ``sum`` comes from a 64-entry table and one Newton step:
 ``RCP[i] = round(4194304 / (64 + i + 0.5))``, the reciprocal of the centre of
 the table's interval in Q0.16. Every shift right of a product here truncates
 toward minus infinity, and every operand is non-negative. A slot that is not
-valid has ``p = 0``.
+valid has ``p = 0``. The Newton step never gives more than 65,532, so a
+single valid slot has ``p = 65,532`` and neither clamp at 65,535 acts; they
+stay in the definition as a bound on the 16-bit operand.
 
 Context
 ~~~~~~~
