@@ -12,9 +12,10 @@ Ports
 -----
 
 Every input is sampled on the rising edge of its clock. Every output comes
-from a register, except ``s_axis_tready`` and ``m_axis_tvalid``, which are a
-register ANDed with the registered core reset, so that both drop in the cycle
-after ``rst_n`` is first sampled low.
+from a register, except the readies of the streams and of the AXI4-Lite
+address and data channels, and ``m_axis_tvalid``. Each of these is a register
+ANDed with the registered reset of its clock domain, so that it drops in the
+cycle after its reset pin is first sampled low.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,9 @@ except at ``rst_n``.
 Registers
 ---------
 
-The AXI4-Lite port decodes ``addr[15:2]``; ``addr[1:0]`` is ignored. Every
+The AXI4-Lite port decodes ``addr[15:2]``; ``addr[1:0]`` is ignored. A read
+returns the register's value at the cfg_clk edge that accepts the read
+address, STATUS and FRAME_COUNT included. Every
 register is 32 bits. Byte strobes apply to every writable register. Writes to
 read-only registers are ignored and answered OKAY. An access to an offset
 that is not listed is answered SLVERR, and a read of it returns 0.
@@ -228,7 +231,8 @@ that is not listed is answered SLVERR, and a read of it returns 0.
      - 0
      - [0] FRAME_DONE: a frame's last output beat entered the output FIFO.
        [1] FRAME_DROPPED: a malformed frame was dropped. Writing 1 clears a
-       bit; an event in the same cycle wins.
+       bit. An event seen at or after the edge that accepts the clearing
+       write keeps its bit set.
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -264,7 +268,8 @@ that is not listed is answered SLVERR, and a read of it returns 0.
      - [7:0] ROW. [11:8] MEM, memory as listed under "Memory window".
        [16] WRITE: 1 writes the staged row, 0 reads the row into WIN_DATA.
        Bytes whose strobe is low are taken as 0. A write to WIN_CMD starts
-       the access, and its write response comes after the access.
+       the access, and its write response comes after the access. WIN_CMD
+       reads back the last accepted command.
 
 Requantization steps
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,8 +399,8 @@ Where requests meet
        off, and its remaining beats are not sent.
    * - ``rst_n`` during a window access
      - The access is answered SLVERR. A write leaves its row wholly old or
-       wholly new; software writes it again. No window access is accepted
-       while ``rst_n`` is applied.
+       wholly new; software writes it again. A read leaves WIN_DATA as it
+       was. No window access is accepted while ``rst_n`` is applied.
    * - ``cfg_rst_n`` asserted
      - Every register returns to its reset value, ``irq`` goes low, the
        AXI4-Lite port accepts nothing and drops any response not yet taken.
