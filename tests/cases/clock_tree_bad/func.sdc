@@ -1,0 +1,3 @@
+# The functional constraints with a clock-path slew limit that no tree meets
+source constraints/func.sdc
+set_max_transition -clock_path 20 [all_clocks]
