@@ -106,6 +106,7 @@ module tsvad_csr (
   logic [13:0] write_word;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  logic        write_in_reset;
   logic        write_request_clk;
 
   assign write_accept = s_axil_awvalid & s_axil_wvalid & write_ready & ~cfg_rst;
@@ -121,6 +122,7 @@ module tsvad_csr (
     write_word <= s_axil_awaddr[15:2];
     write_data <= s_axil_wdata;
     write_strobe <= s_axil_wstrb;
+    write_in_reset <= core_rst;
   end
 
   // write decode
@@ -160,7 +162,10 @@ module tsvad_csr (
   end
 
   assign command_value = write_data & write_mask;
-  assign window_allowed = ~enable & engine_idle & ~core_rst & (command_value[11:8] <= 4'd9);
+
+  // A WIN_CMD taken while rst_n was applied is refused even if the reset has
+  // ended by the time it is decoded.
+  assign window_allowed = ~enable & engine_idle & ~core_rst & ~write_in_reset & (command_value[11:8] <= 4'd9);
   assign window_accept = write_command & window_allowed;
   assign window_refuse = write_command & ~window_allowed;
 
@@ -193,11 +198,11 @@ module tsvad_csr (
     end else begin
       write_valid <= write_accept;
 
+      // The readies rise only once address and data are both offered, so
+      // that neither channel can complete a handshake alone.
       if (write_accept)
         write_ready <= 1'b0;
-      else if (s_axil_bvalid & s_axil_bready)
-        write_ready <= 1'b1;
-      else if (~write_valid & ~s_axil_bvalid & (window_state == WINDOW_IDLE))
+      else if (~write_valid & ~s_axil_bvalid & (window_state == WINDOW_IDLE) & s_axil_awvalid & s_axil_wvalid)
         write_ready <= 1'b1;
 
       case (window_state)
