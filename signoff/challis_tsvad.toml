@@ -25,3 +25,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains at layout"
+
+# Limits for the shift mode and the scan ports, which the specification
+# leaves to the project. In shift, cfg_clk is core_clk through the open gate.
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# scan_en comes from a register at the block edge in the SoC's test controller
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "rst_n", "cfg_clk_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["s_axil_*", "irq", "cfg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 0.900]

@@ -1,0 +1,15 @@
+# Challis-TSVAD, functional mode
+
+set_units -time ps -capacitance fF
+
+# core_clk
+create_clock -name core_clk -period 909 [get_ports core_clk]
+
+# cfg_clk
+# Generated on the clock gate at the top, whose enable cfg_clk_en is high in
+# every second core_clk cycle, so cfg_clk has half the core_clk rate and the
+# high phase of one core_clk cycle.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk \
+    -edges {1 2 5} [get_pins cfg_clock_gate.gate/GCLK]
+
+source [file join [file dirname [info script]] boundary.sdc]

@@ -1,0 +1,81 @@
+# Challis-TSVAD flow settings, sourced by every stage from the project root
+
+set design challis_tsvad
+if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+set report_dir $build_dir/reports
+set threads 8
+
+# libraries
+# LVT comes first, so the flip-flops are LVT. SLVT, whose share of the cells
+# the specification caps, is not used.
+set vt_tags {L R}
+set slow_libs {}
+set cell_lefs {}
+foreach tag $vt_tags {
+    set vt [dict get {L LVT R RVT} $tag]
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO_ OA_ SIMPLE_} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_SS_nldm_211120.lib.gz
+    }
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set sram_master fakeram_256x128
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+set sram_lef $platform/lef/$sram_master.lef
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+
+# synthesis
+# DFFHQx4 has no scan twin, and the fractional drives crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set flop_lib [lindex $slow_libs 0]
+set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set abc_buffer BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set clock_period 909
+
+# floorplan
+set site_name asap7sc7p5t
+set utilization 0.52
+set aspect 1.5
+set core_margin 1.08
+set sram_channel 10.0
+# SRAM pairs from west to east, each with its index in the memory map, which
+# names its instances memory.pairs[INDEX].macros[HALF].sram.macro (the
+# database escapes the brackets)
+set sram_pairs {W0 0 W1 1 K 3 V 4 W2 2}
+set sram_name_pattern {^memory\.pairs\\?\[%d\\?\]\.macros\\?\[%d\\?\]\.}
+set sram_halves {west 0 east 1}
+# ports: edge, then the span along it as fractions from the west or south end
+set pin_groups {
+    {{scan_in*}                      south 0.05 0.15}
+    {{s_axis_*}                      south 0.15 0.47}
+    {{rst_n cfg_clk_en scan_en}      south 0.47 0.53}
+    {{m_axis_*}                      south 0.53 0.85}
+    {{scan_out*}                     south 0.85 0.95}
+    {{s_axil_* irq cfg_rst_n}        west  0.05 0.45}
+}
+set pin_layers {south M5 west M4}
+# M1 carries only the cell pins
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set reserved_layer M7
+set reserved_offset 0.016
+set reserved_pitch 0.192
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.0
+
+# scan
+set scan_chains 8
+set scan_strip 4.0
+set scan_enable_fanout 24
+array set scan_enable_buffers {leaf BUFx6f_ASAP7_75t_L upper BUFx12f_ASAP7_75t_L}
+
+# placement
+set place_density 0.60
+set max_utilization 70
