@@ -1,10 +1,10 @@
 // Sum of the lane products across the lanes
 //
-// Each group adds its eight products into a registered group sum, the centre
-// adds the group sums, and the root register accumulates the centre sums. A
-// score is two root cycles (its two half words); the presence is its bias,
-// loaded into the root from the read word, plus one centre sum. Both adders
-// reduce their inputs in carry-save form and end in one carry-propagate add.
+// Each group reduces its eight products to a registered carry-save pair and
+// adds the pair in the next cycle, the centre adds the group sums, and the
+// root register accumulates the centre sums. A score is two root cycles (its
+// two half words); the presence is its bias, taken from the read word into a
+// register beside the root and loaded a cycle later, plus one centre sum.
 
 module tsvad_adder_tree #(
   parameter int LANES = 32
@@ -26,6 +26,7 @@ module tsvad_adder_tree #(
 
   localparam logic [1:0] BASE_ZERO = 2'd0;
   localparam logic [1:0] BASE_ROOT = 2'd1;
+  localparam logic [1:0] BASE_READ = 2'd2;
 
   // Scores and presence products fit 23 bits, so the sums need 26 bits in a
   // group and 28 bits in the centre.
@@ -49,10 +50,14 @@ module tsvad_adder_tree #(
   // Group sums
   for (genvar group = 0; group < GROUPS; group++) begin : groups
     logic                   control_enable;
+    logic                   pair_enable;
     logic                   control_clk;
+    logic                   pair_clk;
     logic                   sum_clk;
     logic [31:0]            term [8];
     logic [31:0]            level [12];
+    logic [31:0]            pair_sum;
+    logic [31:0]            pair_carry;
     logic [GROUP_WIDTH-1:0] sum;
 
     tsvad_clock_gate control_gate (
@@ -65,6 +70,7 @@ module tsvad_adder_tree #(
     (* keep *)
     always_ff @(posedge control_clk) begin
       control_enable <= tree_enable & ~rst;
+      pair_enable <= control_enable & ~rst;
     end
 
     // Eight terms to two in four carry-save levels
@@ -86,19 +92,31 @@ module tsvad_adder_tree #(
       level[11] = carry_save_carry(level[8], level[9], level[7]);
     end
 
-    tsvad_clock_gate sum_gate (
+    tsvad_clock_gate pair_gate (
       .clk       (clk),
       .enable    ((control_enable & ~stall_group[group]) | rst),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_sum <= level[10];
+      pair_carry <= level[11];
+    end
+
+    tsvad_clock_gate sum_gate (
+      .clk       (clk),
+      .enable    ((pair_enable & ~stall_group[group]) | rst),
       .scan_en   (scan_en),
       .gated_clk (sum_clk)
     );
 
     always_ff @(posedge sum_clk) begin
-      sum <= GROUP_WIDTH'(level[10] + level[11]);
+      sum <= GROUP_WIDTH'(pair_sum + pair_carry);
     end
 
     assign group_sum[group] = sum;
-    assign group_valid[group] = control_enable;
+    assign group_valid[group] = pair_enable;
   end
 
   // Centre and root controls
@@ -109,6 +127,8 @@ module tsvad_adder_tree #(
   logic       root_load;
   logic [1:0] root_select;
   logic       root_centre;
+  logic       bias_capture;
+  logic       bias_ready;
 
   assign stall = stall_group[0];
 
@@ -124,6 +144,7 @@ module tsvad_adder_tree #(
     root_load <= root_enable & ~rst;
     root_select <= root_base;
     root_centre <= root_add;
+    bias_ready <= bias_capture & ~rst;
   end
 
   // Centre
@@ -153,27 +174,53 @@ module tsvad_adder_tree #(
     centre <= CENTRE_WIDTH'(centre_level[2] + centre_level[3]);
   end
 
+  // Bias word
+  // The read word comes a long way from the memories, so it is registered
+  // here first and the root loads it in the following cycle. No centre sum
+  // reaches the root in that cycle.
+  logic        bias_clk;
+  logic [31:0] bias_word;
+
+  assign bias_capture = root_load & (root_select == BASE_READ);
+
+  tsvad_clock_gate bias_gate (
+    .clk       (clk),
+    .enable    ((bias_capture & ~stall) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (bias_clk)
+  );
+
+  always_ff @(posedge bias_clk) begin
+    bias_word <= read_word;
+  end
+
   // Root
   logic        root_clk;
   logic [31:0] root_start;
 
-  always_comb begin
-    case (root_select)
-      BASE_ZERO: root_start = 32'd0;
-      BASE_ROOT: root_start = root_sum;
-      default: root_start = read_word;
-    endcase
-  end
+  assign root_start = (root_select == BASE_ROOT) ? root_sum : 32'd0;
 
   tsvad_clock_gate root_gate (
     .clk       (clk),
-    .enable    ((root_load & ~stall) | rst),
+    .enable    ((((root_load & ~bias_capture) | bias_ready) & ~stall) | rst),
     .scan_en   (scan_en),
     .gated_clk (root_clk)
   );
 
   always_ff @(posedge root_clk) begin
-    root_sum <= root_start + (root_centre ? 32'($signed(centre)) : 32'd0);
+    if (bias_ready) begin
+      root_sum <= bias_word;
+    end else begin
+      root_sum <= root_start + (root_centre ? 32'($signed(centre)) : 32'd0);
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst && !stall) begin
+      assert (!(bias_ready && root_load))
+        else $error("tsvad_adder_tree: a root add met the bias load");
+    end
   end
 
 endmodule

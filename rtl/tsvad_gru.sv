@@ -212,7 +212,11 @@ module tsvad_gru (
   // Parts that need no product are multiplied by 2^15, which the rounding
   // step takes back exactly.
   logic               operand_clk;
-  logic [15:0]        operand_a;
+  logic [7:0]         booth_negative;
+  logic [7:0]         booth_one;
+  logic [7:0]         booth_two;
+  logic [1:0]         booth_top;
+  logic               operand_nonzero;
   logic signed [16:0] operand_b;
   logic signed [15:0] operand_c;
   logic [15:0]        issue_a;
@@ -247,8 +251,21 @@ module tsvad_gru (
     .gated_clk (operand_clk)
   );
 
+  // Each byte of a is registered as four radix-4 Booth digits and its top
+  // bit, which adds 256 * b back because the byte is unsigned.
   always_ff @(posedge operand_clk) begin
-    operand_a <= issue_a;
+    for (int half = 0; half < 2; half++) begin
+      logic [8:0] bits;
+      bits = {issue_a[8 * half +: 8], 1'b0};
+      for (int digit = 0; digit < 4; digit++) begin
+        booth_negative[4 * half + digit] <= bits[2 * digit + 2] & ~(bits[2 * digit + 1] & bits[2 * digit]);
+        booth_one[4 * half + digit] <= bits[2 * digit + 1] ^ bits[2 * digit];
+        booth_two[4 * half + digit] <= (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
+                                     | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+      end
+      booth_top[half] <= bits[8];
+    end
+    operand_nonzero <= issue_a != 16'd0;
     operand_b <= 17'(issue_left) + issue_right;
     operand_c <= issue_c;
   end
@@ -261,6 +278,43 @@ module tsvad_gru (
   logic signed [25:0] product_high;
   logic               product_negative;
   logic signed [15:0] product_c;
+  logic signed [25:0] byte_product [2];
+
+  function automatic logic [25:0] carry_save_sum(input logic [25:0] x, input logic [25:0] y,
+                                                 input logic [25:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [25:0] carry_save_carry(input logic [25:0] x, input logic [25:0] y,
+                                                   input logic [25:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Four Booth rows, the top row and the negation carries
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic [17:0] magnitude;
+      logic [25:0] row [6];
+      logic [25:0] level [8];
+      row[5] = 26'd0;
+      for (int digit = 0; digit < 4; digit++) begin
+        magnitude = (booth_two[4 * half + digit] ? {operand_b, 1'b0} : 18'd0)
+                  | (booth_one[4 * half + digit] ? 18'(operand_b) : 18'd0);
+        row[digit] = 26'($signed(magnitude ^ {18{booth_negative[4 * half + digit]}})) << (2 * digit);
+        row[5][2 * digit] = booth_negative[4 * half + digit];
+      end
+      row[4] = booth_top[half] ? 26'(operand_b) << 8 : 26'd0;
+      level[0] = carry_save_sum(row[0], row[1], row[2]);
+      level[1] = carry_save_carry(row[0], row[1], row[2]);
+      level[2] = carry_save_sum(row[3], row[4], row[5]);
+      level[3] = carry_save_carry(row[3], row[4], row[5]);
+      level[4] = carry_save_sum(level[0], level[1], level[2]);
+      level[5] = carry_save_carry(level[0], level[1], level[2]);
+      level[6] = carry_save_sum(level[4], level[5], level[3]);
+      level[7] = carry_save_carry(level[4], level[5], level[3]);
+      byte_product[half] = level[6] + level[7];
+    end
+  end
 
   tsvad_clock_gate product_gate (
     .clk       (clk),
@@ -270,9 +324,9 @@ module tsvad_gru (
   );
 
   always_ff @(posedge product_clk) begin
-    product_low <= $signed({1'b0, operand_a[7:0]}) * operand_b;
-    product_high <= $signed({1'b0, operand_a[15:8]}) * operand_b;
-    product_negative <= operand_b[16] & (operand_a != 16'd0);
+    product_low <= byte_product[0];
+    product_high <= byte_product[1];
+    product_negative <= operand_b[16] & operand_nonzero;
     product_c <= operand_c;
   end
 

@@ -79,7 +79,7 @@ module tsvad_requant (
   // products, their negation carries and the rounding constant are reduced
   // to a sum and a carry word in five carry-save levels.
   logic        product_clk;
-  logic [17:0] scale_bits;
+  logic [18:0] scale_bits;
   logic [47:0] row [11];
   logic [47:0] level [10];
   logic [47:0] product_sum;
@@ -98,7 +98,7 @@ module tsvad_requant (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  assign scale_bits = {1'b0, scale, 1'b0};
+  assign scale_bits = {2'b00, scale, 1'b0};
 
   always_comb begin
     logic        negative;

@@ -585,7 +585,7 @@ module tsvad_sequencer #(
   assign load_token = token[2];
   assign multiply_token = token[3];
   assign accumulate_token = token[4];
-  assign root_token = token[6];
+  assign root_token = token[7];
 
   // Memory command
   always_comb begin
@@ -611,8 +611,8 @@ module tsvad_sequencer #(
   end
 
   // The tree registers the root controls once more. The presence bias goes
-  // into the root four cycles after its read, and the centre sums go in
-  // eight cycles after theirs.
+  // into the root five cycles after its read, and the centre sums go in
+  // nine cycles after theirs.
   assign root_enable = load_token.base | root_token.tree;
   assign root_add = ~load_token.base;
 
