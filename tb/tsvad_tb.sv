@@ -1,0 +1,2065 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of challis_tsvad. Each run is chosen by +test=NAME.
+module tsvad_tb;
+
+  // register map
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] FRAME_COUNT = 16'h0010;
+  localparam logic [15:0] ENROLL_VALID = 16'h0014;
+  localparam logic [15:0] SCALE_0 = 16'h0020;
+  localparam logic [15:0] WIN_DATA_0 = 16'h0080;
+  localparam logic [15:0] WIN_CMD = 16'h0090;
+
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] IDLE = 32'h0000_0002;
+  localparam logic [31:0] CORE_RESET = 32'h0000_0004;
+  localparam logic [31:0] FRAME_READY = 32'h0000_0008;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_7F0F;
+  localparam logic [31:0] SCALE_MASK = 32'h001F_FFFF;
+  localparam logic [31:0] WIN_CMD_MASK = 32'h0001_0FFF;
+  localparam logic [31:0] WIN_WRITE = 32'h0001_0000;
+  localparam logic [31:0] ALL = 32'hFFFF_FFFF;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int IN_BEATS = 8;
+  localparam int OUT_BEATS = 17;
+  localparam int FRAME_CYCLE_LIMIT = 1600;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CFG_RESET_CYCLES = 4;
+  localparam int MAX_FRAMES = 256;
+  localparam int AXIL_TIMEOUT = 4000;
+  localparam int FRAME_TIMEOUT = 8000;
+
+  // The block sees rst_n through its capture register and reset distribution, and the
+  // control port only on cfg_clk edges. Window outcomes are only pinned down once the
+  // reset has been applied this many core_clk edges.
+  localparam int RESET_MARGIN = 4;
+
+  // ports
+  logic        core_clk;
+  logic        cfg_clk_en;
+  logic        rst_n;
+  logic        cfg_rst_n;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic        s_axis_tlast;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        m_axis_tlast;
+  logic [15:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [15:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic        irq;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  challis_tsvad dut (
+    .core_clk      (core_clk),
+    .cfg_clk_en    (cfg_clk_en),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .s_axil_awaddr (s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata  (s_axil_wdata),
+    .s_axil_wstrb  (s_axil_wstrb),
+    .s_axil_wvalid (s_axil_wvalid),
+    .s_axil_wready (s_axil_wready),
+    .s_axil_bresp  (s_axil_bresp),
+    .s_axil_bvalid (s_axil_bvalid),
+    .s_axil_bready (s_axil_bready),
+    .s_axil_araddr (s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata  (s_axil_rdata),
+    .s_axil_rresp  (s_axil_rresp),
+    .s_axil_rvalid (s_axil_rvalid),
+    .s_axil_rready (s_axil_rready),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  string       test_name;
+  string       case_name;
+  int          errors = 0;
+  bit          monitors_on = 0;
+  int unsigned cycle = 0;
+  int unsigned cycle_limit = 2_000_000;
+  real         period_ns;
+  real         high_ns;
+  real         low_ns;
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed in %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  // core_clk from +period_ns
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // cfg_clk_en and the block's own cfg_clk, modelled as its clock gate
+  logic cfg_enable_latch;
+  logic cfg_clk;
+  logic cfg_clk_en_before = 1'b1;
+
+  initial begin
+    cfg_clk_en = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      cfg_clk_en = !cfg_clk_en;
+    end
+  end
+
+  always_latch
+    if (!core_clk)
+      cfg_enable_latch = cfg_clk_en;
+
+  assign cfg_clk = core_clk & cfg_enable_latch;
+
+  always @(posedge core_clk) begin
+    assert (cycle < 2 || cfg_clk_en != cfg_clk_en_before)
+      else fail("cfg_clk_en did not alternate");
+    cfg_clk_en_before <= cfg_clk_en;
+  end
+
+  // The bench drives on the falling edge of core_clk and samples on the rising edge.
+  task automatic core_tick();
+    @(negedge core_clk);
+  endtask
+
+  task automatic core_wait(input int count);
+    repeat (count) core_tick();
+  endtask
+
+  task automatic cfg_tick();
+    @(negedge cfg_clk);
+  endtask
+
+  // reset models: the capture register of each reset and the edges that apply it
+  logic        rst_q_model = 1'b1;
+  logic        cfg_rst_q_model = 1'b1;
+  logic        cfg_rst_q2_model = 1'b1;
+  int unsigned core_reset_start = 0;
+  int unsigned core_reset_end = 0;
+  int unsigned cfg_reset_start = 0;
+  int unsigned cfg_reset_end = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    rst_q_model <= !rst_n;
+    if (!rst_n && !rst_q_model)
+      core_reset_start <= cycle + 1;
+    if (rst_n && rst_q_model)
+      core_reset_end <= cycle + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_rst_q_model <= !cfg_rst_n;
+    cfg_rst_q2_model <= cfg_rst_q_model;
+    if (!cfg_rst_n && !cfg_rst_q_model)
+      cfg_reset_start <= cycle + 1;
+    if (cfg_rst_n && cfg_rst_q_model)
+      cfg_reset_end <= cycle + 1;
+  end
+
+  // Asserts either reset or both at the current tick and holds each for its length in
+  // edges of its own clock. restart_frames >= 0 empties the stream queues while rst_n is
+  // applied and queues that many frames from frame 0, so they wait at the port.
+  task automatic pulse_resets(input int core_length, input int cfg_length, input int restart_frames);
+    int core_edges;
+    int cfg_edges;
+    core_edges = 0;
+    cfg_edges = 0;
+    if (core_length > 0)
+      rst_n = 1'b0;
+    if (cfg_length > 0)
+      cfg_rst_n = 1'b0;
+    while (!rst_n || !cfg_rst_n) begin
+      @(posedge core_clk);
+      if (!rst_n)
+        core_edges++;
+      if (!cfg_rst_n && cfg_enable_latch)
+        cfg_edges++;
+      @(negedge core_clk);
+      if (core_length > 0 && core_edges == 2 && restart_frames >= 0)
+        restart_stream(restart_frames);
+      if (!rst_n && core_edges == core_length)
+        rst_n = 1'b1;
+      if (!cfg_rst_n && cfg_edges == cfg_length)
+        cfg_rst_n = 1'b1;
+    end
+    if (cfg_length > 0) begin
+      staged_row = '0;
+      staged_known = 1'b1;
+    end
+  endtask
+
+  // expected data of the case
+  logic [127:0] memory_image [0:2559];
+  logic [31:0]  register_image [0:13];
+  logic [63:0]  input_image [0:MAX_FRAMES*IN_BEATS-1];
+  logic [63:0]  output_image [0:MAX_FRAMES*OUT_BEATS-1];
+  logic [31:0]  info_image [0:0];
+  int           frames;
+  int           run_frames;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    info_image[0] = '0;
+    $readmemh({folder, "info.hex"}, info_image);
+    $readmemh({folder, "mem.hex"}, memory_image);
+    $readmemh({folder, "regs.hex"}, register_image);
+    $readmemh({folder, "in.hex"}, input_image);
+    $readmemh({folder, "out.hex"}, output_image);
+    frames = int'(info_image[0]);
+    if (frames < 1 || frames > MAX_FRAMES) begin
+      fail($sformatf("case %s: %0d frames in %sinfo.hex", name, frames, folder));
+      finish_run();
+    end
+    run_frames = frames;
+    if ($value$plusargs("frames=%d", run_frames) && (run_frames < 1 || run_frames > frames))
+      run_frames = frames;
+    $display("case %s: %0d frames, running %0d", name, frames, run_frames);
+  endtask
+
+  // frame input stream
+  typedef struct packed {
+    logic        last;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t       input_queue [$];
+  int          input_gap_percent = 0;
+  bit          input_fire = 1'b0;
+  int          next_frame = 0;
+  int          dropped_since_reset = 0;
+  int unsigned input_last_cycle = 0;
+  int unsigned input_first_cycle = 0;
+  bit          input_first_pending = 1'b0;
+  int          input_beats_taken = 0;
+
+  initial begin
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    forever begin
+      core_tick();
+      if (input_fire) begin
+        if (input_queue.size() > 0) begin
+          if (input_queue[0].last)
+            input_last_cycle = cycle;
+          void'(input_queue.pop_front());
+        end
+        if (input_first_pending) begin
+          input_first_cycle = cycle;
+          input_first_pending = 1'b0;
+        end
+        input_beats_taken++;
+      end
+      if (input_queue.size() == 0)
+        s_axis_tvalid = 1'b0;
+      else if (!s_axis_tvalid || input_fire)
+        s_axis_tvalid = $urandom_range(99) >= input_gap_percent;
+      if (s_axis_tvalid) begin
+        s_axis_tdata = input_queue[0].data;
+        s_axis_tlast = input_queue[0].last;
+      end else begin
+        s_axis_tdata = {$urandom, $urandom};
+        s_axis_tlast = 1'($urandom);
+      end
+      input_fire = s_axis_tvalid && s_axis_tready;
+    end
+  end
+
+  task automatic queue_frame();
+    for (int beat = 0; beat < IN_BEATS; beat++)
+      input_queue.push_back({beat == IN_BEATS - 1, input_image[next_frame*IN_BEATS + beat]});
+    next_frame++;
+  endtask
+
+  task automatic queue_frames(input int count);
+    repeat (count) queue_frame();
+  endtask
+
+  // A malformed frame of random data with tlast on its final beat only.
+  task automatic queue_malformed(input int beats);
+    dropped_since_reset++;
+    for (int beat = 0; beat < beats; beat++)
+      input_queue.push_back({beat == beats - 1, $urandom, $urandom});
+  endtask
+
+  task automatic wait_input_sent(input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (input_queue.size() > 0) begin
+      core_tick();
+      if (++waited > timeout_cycles) begin
+        fail($sformatf("input stream stuck with %0d beats not taken", input_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // gain output stream
+  typedef enum {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+
+  ready_mode_t output_mode = READY_ALWAYS;
+  int          output_index = 0;
+  bit          output_fire = 1'b0;
+  logic [63:0] output_data;
+  logic        output_last;
+  int          ready_phase_left = 0;
+  int          ready_phase_percent = 100;
+  int unsigned ready_low_cycles = 0;
+  int unsigned frame_done_cycle [0:MAX_FRAMES-1];
+
+  task automatic check_output_beat(input logic [63:0] data, input logic last);
+    int frame;
+    int beat;
+    frame = output_index / OUT_BEATS;
+    beat = output_index % OUT_BEATS;
+    if (frame >= run_frames) begin
+      fail($sformatf("output beat 0x%016h after the last expected frame (%0d frames)", data, run_frames));
+    end else begin
+      if (data !== output_image[output_index] || last !== (beat == OUT_BEATS - 1))
+        fail($sformatf("frame %0d beat %0d: expected 0x%016h last %0d, got 0x%016h last %0d",
+                       frame, beat, output_image[output_index], beat == OUT_BEATS - 1, data, last));
+      if (beat == OUT_BEATS - 1)
+        frame_done_cycle[frame] = cycle;
+    end
+    output_index++;
+  endtask
+
+  initial begin
+    m_axis_tready = 1'b0;
+    forever begin
+      core_tick();
+      if (output_fire)
+        check_output_beat(output_data, output_last);
+      case (output_mode)
+        READY_ALWAYS: m_axis_tready = 1'b1;
+        READY_NEVER: m_axis_tready = 1'b0;
+        default: begin
+          if (ready_phase_left == 0) begin
+            ready_phase_left = $urandom_range(2) == 0 ? $urandom_range(1000, 6000) : $urandom_range(50, 1500);
+            ready_phase_percent = $urandom_range(2) == 0 ? 0 : $urandom_range(10, 100);
+          end
+          ready_phase_left--;
+          m_axis_tready = $urandom_range(99) < ready_phase_percent;
+        end
+      endcase
+      ready_low_cycles = m_axis_tready ? 0 : ready_low_cycles + 1;
+      output_fire = m_axis_tvalid && m_axis_tready;
+      output_data = m_axis_tdata;
+      output_last = m_axis_tlast;
+    end
+  end
+
+  task automatic wait_frames_out(input int count, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (output_index < count * OUT_BEATS) begin
+      core_tick();
+      if (++waited > timeout_cycles) begin
+        fail($sformatf("frame %0d beat %0d not received within %0d cycles",
+                       output_index / OUT_BEATS, output_index % OUT_BEATS, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Empties both stream queues and starts the case again from frame 0.
+  task automatic restart_stream(input int queued);
+    input_queue.delete();
+    input_first_pending = 1'b1;
+    output_index = 0;
+    next_frame = 0;
+    dropped_since_reset = 0;
+    queue_frames(queued);
+  endtask
+
+  // port monitors
+  logic        bvalid_before = 1'b0;
+  logic        bready_before = 1'b0;
+  logic [1:0]  bresp_before = '0;
+  logic        rvalid_before = 1'b0;
+  logic        rready_before = 1'b0;
+  logic [1:0]  rresp_before = '0;
+  logic [31:0] rdata_before = '0;
+  int          writes_open = 0;
+  int          reads_open = 0;
+  logic        tvalid_before = 1'b0;
+  logic        tready_before = 1'b0;
+  logic [64:0] tbeat_before = '0;
+  bit          irq_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (monitors_on) begin
+      if (rst_q_model && s_axis_tready)
+        fail("s_axis_tready high while rst_n is applied");
+      if (rst_q_model && m_axis_tvalid)
+        fail("m_axis_tvalid high while rst_n is applied");
+      if (tvalid_before && !tready_before && !rst_q_model
+          && (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== tbeat_before))
+        fail("output beat withdrawn or changed before it was taken");
+      if ($isunknown({s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+                      s_axil_arready, s_axil_rvalid, irq, scan_out}))
+        fail("control output unknown after reset");
+      if (m_axis_tvalid && $isunknown({m_axis_tlast, m_axis_tdata}))
+        fail("output beat unknown while m_axis_tvalid is high");
+      if (irq)
+        irq_seen = 1'b1;
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run longer than %0d core_clk cycles", cycle_limit));
+        finish_run();
+      end
+    end
+    tvalid_before = m_axis_tvalid;
+    tready_before = m_axis_tready;
+    tbeat_before = {m_axis_tlast, m_axis_tdata};
+  end
+
+  always @(posedge cfg_clk) begin
+    bit address_fire;
+    bit data_fire;
+    bit read_fire;
+    address_fire = s_axil_awvalid && s_axil_awready;
+    data_fire = s_axil_wvalid && s_axil_wready;
+    read_fire = s_axil_arvalid && s_axil_arready;
+    if (monitors_on) begin
+      if (address_fire != data_fire)
+        fail("write address and write data not accepted together");
+      if (cfg_rst_q_model && (address_fire || data_fire || read_fire))
+        fail("AXI4-Lite request accepted while cfg_rst_n is applied");
+      if (cfg_rst_q2_model) begin
+        if (s_axil_bvalid || s_axil_rvalid)
+          fail("AXI4-Lite response kept while cfg_rst_n is applied");
+        if (irq)
+          fail("irq high while cfg_rst_n is applied");
+        writes_open = 0;
+        reads_open = 0;
+      end else begin
+        if (s_axil_bvalid && writes_open == 0)
+          fail("write response with no write outstanding");
+        if (s_axil_rvalid && reads_open == 0)
+          fail($sformatf("read response with no read outstanding (arvalid %0d arready %0d rvalid %0d rready %0d rvalid_before %0d rready_before %0d q %0d q2 %0d)", s_axil_arvalid, s_axil_arready, s_axil_rvalid, s_axil_rready, rvalid_before, rready_before, cfg_rst_q_model, cfg_rst_q2_model));
+        if (bvalid_before && !bready_before && !cfg_rst_q_model
+            && (!s_axil_bvalid || s_axil_bresp !== bresp_before))
+          fail("write response withdrawn or changed before it was taken");
+        if (rvalid_before && !rready_before && !cfg_rst_q_model
+            && (!s_axil_rvalid || s_axil_rresp !== rresp_before || s_axil_rdata !== rdata_before))
+          fail("read response withdrawn or changed before it was taken");
+        if (s_axil_rvalid && $isunknown({s_axil_rresp, s_axil_rdata}))
+          fail("read response unknown");
+        if (s_axil_bvalid && $isunknown(s_axil_bresp))
+          fail("write response unknown");
+      end
+    end
+    if (s_axil_bvalid && s_axil_bready && writes_open > 0)
+      writes_open--;
+    if (s_axil_rvalid && s_axil_rready && reads_open > 0)
+      reads_open--;
+    if (address_fire)
+      writes_open++;
+    if (read_fire)
+      reads_open++;
+    bvalid_before = s_axil_bvalid;
+    bready_before = s_axil_bready;
+    bresp_before = s_axil_bresp;
+    rvalid_before = s_axil_rvalid;
+    rready_before = s_axil_rready;
+    rresp_before = s_axil_rresp;
+    rdata_before = s_axil_rdata;
+  end
+
+  // AXI4-Lite master
+  typedef struct {
+    bit          completed;
+    logic [1:0]  response;
+    logic [31:0] data;
+    int unsigned present_cycle;
+    int unsigned accept_cycle;
+    int unsigned response_cycle;
+  } access_t;
+
+  int axil_gap_percent = 0;
+  bit bready_hold = 1'b0;
+  bit rready_hold = 1'b0;
+
+  function automatic int axil_delay();
+    int delay;
+    delay = 0;
+    while (axil_gap_percent > 0 && delay < 12 && $urandom_range(99) < axil_gap_percent)
+      delay++;
+    return delay;
+  endfunction
+
+  function automatic logic axil_ready();
+    return axil_gap_percent == 0 || $urandom_range(99) >= axil_gap_percent;
+  endfunction
+
+  function automatic string response_name(input access_t result);
+    if (!result.completed)
+      return "no response";
+    case (result.response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      default: return $sformatf("response %0d", result.response);
+    endcase
+  endfunction
+
+  // A cfg_rst_n applied after the request was taken may drop the response.
+  function automatic bit response_dropped(input int unsigned accept_cycle);
+    return cfg_reset_start >= accept_cycle && cfg_rst_n && !cfg_rst_q_model;
+  endfunction
+
+  task automatic axil_write_access(input logic [15:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobe, output access_t result);
+    int  address_delay;
+    int  data_delay;
+    int  waited;
+    bit  address_done;
+    bit  data_done;
+    bit  address_fire;
+    bit  data_fire;
+    bit  response_fire;
+    logic [1:0] response;
+
+    result.completed = 1'b0;
+    result.response = 2'b11;
+    result.data = '0;
+    result.present_cycle = cycle;
+    result.accept_cycle = 0;
+    result.response_cycle = 0;
+    address_delay = axil_delay();
+    data_delay = axil_delay();
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+
+    while (!(address_done && data_done)) begin
+      if (!address_done && address_delay == 0) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = address;
+      end
+      if (!data_done && data_delay == 0) begin
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+      end
+      if (address_delay > 0)
+        address_delay--;
+      if (data_delay > 0)
+        data_delay--;
+      address_fire = s_axil_awvalid && s_axil_awready;
+      data_fire = s_axil_wvalid && s_axil_wready;
+      cfg_tick();
+      if (address_fire) begin
+        address_done = 1'b1;
+        result.accept_cycle = cycle;
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = 16'($urandom);
+      end
+      if (data_fire) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = $urandom;
+        s_axil_wstrb = 4'($urandom);
+      end
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to 0x%04h not accepted within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        return;
+      end
+    end
+
+    waited = 0;
+    forever begin
+      s_axil_bready = !bready_hold && axil_ready();
+      response_fire = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      cfg_tick();
+      if (response_fire) begin
+        result.completed = 1'b1;
+        result.response = response;
+        result.response_cycle = cycle;
+        break;
+      end
+      if (response_dropped(result.accept_cycle))
+        break;
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to 0x%04h not answered within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
+        break;
+      end
+    end
+    s_axil_bready = 1'b1;
+  endtask
+
+  task automatic axil_read_access(input logic [15:0] address, output access_t result);
+    int  address_delay;
+    int  waited;
+    bit  address_fire;
+    bit  response_fire;
+    logic [1:0]  response;
+    logic [31:0] data;
+
+    result.completed = 1'b0;
+    result.response = 2'b11;
+    result.data = '0;
+    result.present_cycle = cycle;
+    result.accept_cycle = 0;
+    result.response_cycle = 0;
+    address_delay = axil_delay();
+    waited = 0;
+
+    forever begin
+      if (address_delay == 0) begin
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = address;
+      end else begin
+        address_delay--;
+      end
+      address_fire = s_axil_arvalid && s_axil_arready;
+      cfg_tick();
+      if (address_fire) begin
+        result.accept_cycle = cycle;
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = 16'($urandom);
+        break;
+      end
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of 0x%04h not accepted within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+    end
+
+    waited = 0;
+    forever begin
+      s_axil_rready = !rready_hold && axil_ready();
+      response_fire = s_axil_rvalid && s_axil_rready;
+      response = s_axil_rresp;
+      data = s_axil_rdata;
+      cfg_tick();
+      if (response_fire) begin
+        result.completed = 1'b1;
+        result.response = response;
+        result.data = data;
+        result.response_cycle = cycle;
+        break;
+      end
+      if (response_dropped(result.accept_cycle))
+        break;
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of 0x%04h not answered within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
+        break;
+      end
+    end
+    s_axil_rready = 1'b1;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    access_t result;
+    axil_write_access(address, data, strobe, result);
+    if (!result.completed || result.response !== OKAY)
+      fail($sformatf("write 0x%08h (strobe %04b) to 0x%04h: expected OKAY, got %s",
+                     data, strobe, address, response_name(result)));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    access_t result;
+    axil_read_access(address, result);
+    data = result.data;
+    if (!result.completed || result.response !== OKAY)
+      fail($sformatf("read of 0x%04h: expected OKAY, got %s", address, response_name(result)));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string label);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     label, address, data, expected & mask, mask));
+  endtask
+
+  task automatic expect_write_error(input logic [15:0] address, input logic [31:0] data,
+                                    input logic [3:0] strobe, input string label);
+    access_t result;
+    axil_write_access(address, data, strobe, result);
+    if (!result.completed || result.response !== SLVERR)
+      fail($sformatf("%s: write to 0x%04h answered %s, expected SLVERR", label, address, response_name(result)));
+  endtask
+
+  // memory window
+  logic [127:0] staged_row = '0;
+  bit           staged_known = 1'b0;
+
+  function automatic logic [31:0] window_command(input int memory, input int row, input bit write);
+    return (write ? WIN_WRITE : 32'h0) | {20'h0, 4'(memory), 8'(row)};
+  endfunction
+
+  task automatic stage_row(input logic [127:0] data);
+    for (int k = 0; k < 4; k++)
+      if (!staged_known || staged_row[32*k +: 32] !== data[32*k +: 32])
+        write_register(WIN_DATA_0 + 16'(4*k), data[32*k +: 32]);
+    staged_row = data;
+    staged_known = 1'b1;
+  endtask
+
+  task automatic read_window_data(output logic [127:0] data);
+    for (int k = 0; k < 4; k++)
+      read_register(WIN_DATA_0 + 16'(4*k), data[32*k +: 32]);
+    staged_row = data;
+    staged_known = 1'b1;
+  endtask
+
+  task automatic window_write(input int memory, input int row, input logic [127:0] data);
+    access_t result;
+    stage_row(data);
+    axil_write_access(WIN_CMD, window_command(memory, row, 1), 4'hF, result);
+    if (!result.completed || result.response !== OKAY)
+      fail($sformatf("window write of MEM %0d row %0d answered %s", memory, row, response_name(result)));
+  endtask
+
+  task automatic window_read(input int memory, input int row, output logic [127:0] data);
+    access_t result;
+    axil_write_access(WIN_CMD, window_command(memory, row, 0), 4'hF, result);
+    if (!result.completed || result.response !== OKAY)
+      fail($sformatf("window read of MEM %0d row %0d answered %s", memory, row, response_name(result)));
+    read_window_data(data);
+  endtask
+
+  task automatic expect_row(input int memory, input int row, input logic [127:0] expected, input string label);
+    logic [127:0] data;
+    window_read(memory, row, data);
+    if (data !== expected)
+      fail($sformatf("%s: MEM %0d row %0d reads 0x%032h, expected 0x%032h", label, memory, row, data, expected));
+  endtask
+
+  // set-up
+  logic [31:0] irq_enable_setting = 32'h0;
+
+  // Loads the memories as a stream of writes, each address and data presented as soon as
+  // the previous pair is taken, so the port can overlap a write with the last response.
+  task automatic load_memories();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    logic [127:0] row_data;
+    int  taken;
+    int  answered;
+    int  waited;
+    bit  request_fire;
+    bit  response_fire;
+    logic [1:0] response;
+
+    for (int memory = 0; memory < 10; memory++)
+      for (int row = 0; row < (memory < 6 ? 256 : 64); row++) begin
+        row_data = memory_image[memory*256 + row];
+        for (int k = 0; k < 4; k++)
+          if (!staged_known || staged_row[32*k +: 32] !== row_data[32*k +: 32]) begin
+            addresses.push_back(WIN_DATA_0 + 16'(4*k));
+            values.push_back(row_data[32*k +: 32]);
+          end
+        staged_row = row_data;
+        staged_known = 1'b1;
+        addresses.push_back(WIN_CMD);
+        values.push_back(window_command(memory, row, 1));
+      end
+
+    taken = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < addresses.size()) begin
+      if (taken < addresses.size() && !s_axil_awvalid && axil_delay() == 0) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = addresses[taken];
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = values[taken];
+        s_axil_wstrb = 4'hF;
+      end
+      s_axil_bready = axil_ready();
+      request_fire = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+      response_fire = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      cfg_tick();
+      if (request_fire) begin
+        taken++;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (response_fire) begin
+        if (response !== OKAY)
+          fail($sformatf("load write %0d to 0x%04h answered %0d", answered, addresses[answered], response));
+        answered++;
+        waited = 0;
+      end
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("load stuck at write %0d of %0d", answered, addresses.size()));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+  endtask
+
+  task automatic program_registers();
+    for (int n = 0; n < 13; n++)
+      write_register(SCALE_0 + 16'(4*n), register_image[n]);
+    write_register(ENROLL_VALID, register_image[13]);
+    write_register(IRQ_ENABLE, irq_enable_setting);
+    write_register(CTRL, 32'h1);
+  endtask
+
+  task automatic wait_idle(input int timeout_cycles);
+    logic [31:0] status;
+    int unsigned start;
+    start = cycle;
+    forever begin
+      read_register(STATUS, status);
+      if ((status & (IDLE | BUSY)) == IDLE)
+        return;
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("engine not idle within %0d cycles (STATUS 0x%08h)", timeout_cycles, status));
+        return;
+      end
+      core_wait(8);
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    pulse_resets(CORE_RESET_CYCLES, CFG_RESET_CYCLES, -1);
+    monitors_on = 1'b1;
+    core_wait(2);
+    if (m_axis_tvalid || irq || s_axil_bvalid || s_axil_rvalid)
+      fail("m_axis_tvalid, irq or an AXI4-Lite response high after reset");
+    expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after reset");
+    load_memories();
+    program_registers();
+  endtask
+
+  function automatic int ring_fill(input int computed);
+    return computed < 96 ? computed : 96;
+  endfunction
+
+  // FRAME_COUNT and RING_FILL once every queued frame has left
+  task automatic check_counts(input string label);
+    int computed;
+    wait_frames_out(next_frame, FRAME_TIMEOUT * 4);
+    wait_idle(FRAME_TIMEOUT);
+    computed = output_index / OUT_BEATS;
+    expect_register(FRAME_COUNT, {16'(dropped_since_reset), 16'(computed)}, ALL, label);
+    expect_register(STATUS, IDLE | (32'(ring_fill(computed)) << 8), STATUS_MASK & ~FRAME_READY, label);
+  endtask
+
+  // Frames left in the case; when they run out, rst_n starts it again from frame 0.
+  task automatic ensure_frames(input int count);
+    if (run_frames - next_frame >= count)
+      return;
+    output_mode = READY_ALWAYS;
+    wait_frames_out(next_frame, FRAME_TIMEOUT * (next_frame + 1));
+    pulse_resets(CORE_RESET_CYCLES, 0, 0);
+    core_wait(4);
+  endtask
+
+  // longest gap between the last output beats of consecutive frames
+  function automatic int worst_frame_cycles(input int count);
+    int worst;
+    worst = 0;
+    for (int frame = 1; frame < count; frame++)
+      if (int'(frame_done_cycle[frame] - frame_done_cycle[frame-1]) > worst)
+        worst = int'(frame_done_cycle[frame] - frame_done_cycle[frame-1]);
+    return worst;
+  endfunction
+
+  // sustained workload and the softmax cases
+  task automatic run_sustained(input bit print_figure);
+    int worst;
+    cycle_limit = 300_000 + run_frames * 4000;
+    irq_enable_setting = 32'h1;
+    start_up();
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    queue_frames(run_frames);
+    wait_frames_out(run_frames, run_frames * FRAME_TIMEOUT);
+    worst = worst_frame_cycles(run_frames);
+    if (print_figure)
+      $display("FIGURE frame_cycles %0d", worst);
+    if (worst > FRAME_CYCLE_LIMIT)
+      fail($sformatf("%0d cycles between consecutive frames, limit %0d", worst, FRAME_CYCLE_LIMIT));
+    check_counts("after the last frame");
+    expect_register(IRQ_STATUS, 32'h1, 32'h3, "FRAME_DONE after the last frame");
+    if (!irq)
+      fail("irq low with FRAME_DONE set and enabled");
+  endtask
+
+  task automatic test_workload();
+    case_name = "workload";
+    void'($value$plusargs("case=%s", case_name));
+    load_case(case_name);
+    run_sustained(1'b1);
+  endtask
+
+  task automatic test_softmax();
+    case_name = "one_slot";
+    void'($value$plusargs("case=%s", case_name));
+    load_case(case_name);
+    run_sustained(1'b0);
+  endtask
+
+  // Single frames with idle time between them. A real hop is 10 ms, far too long to
+  // simulate, so the gap is a few hundred cycles: enough for the engine to go idle.
+  task automatic test_hop();
+    int worst;
+    int latency;
+    load_case("workload");
+    cycle_limit = 300_000 + run_frames * 4000;
+    irq_enable_setting = 32'h1;
+    start_up();
+    worst = 0;
+    for (int frame = 0; frame < run_frames; frame++) begin
+      cfg_tick();
+      core_wait(frame % 2);
+      queue_frame();
+      wait_frames_out(frame + 1, FRAME_TIMEOUT);
+      latency = int'(frame_done_cycle[frame] - input_last_cycle);
+      if (latency > worst)
+        worst = latency;
+      if (latency > FRAME_CYCLE_LIMIT)
+        fail($sformatf("frame %0d left %0d cycles after its last input beat, limit %0d",
+                       frame, latency, FRAME_CYCLE_LIMIT));
+      core_wait($urandom_range(50, 600));
+      expect_register(STATUS, IDLE | (32'(ring_fill(frame + 1)) << 8), STATUS_MASK, "STATUS between frames");
+    end
+    $display("FIGURE frame_latency %0d", worst);
+    check_counts("after the last frame");
+  endtask
+
+  // randomized stall on both streams and the control port
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+  bit traffic_checks_registers = 1'b0;
+  int frames_in = 0;
+  int hold_backlog = 0;
+  int stall_episodes = 0;
+
+  always @(negedge core_clk) begin
+    if (ready_low_cycles == 1)
+      hold_backlog = frames_in - output_index / OUT_BEATS;
+    if (ready_low_cycles == 5000 && hold_backlog >= 3)
+      stall_episodes++;
+  end
+
+  always @(posedge core_clk)
+    if (input_fire && s_axis_tlast)
+      frames_in <= frames_in + 1;
+
+  // Control-port traffic alongside the frames. Responses dropped by cfg_rst_n are let go.
+  task automatic register_traffic();
+    access_t result;
+    int unsigned computed_before;
+    int n;
+    traffic_running = 1'b1;
+    computed_before = 0;
+    while (!traffic_stop) begin
+      n = $urandom_range(12);
+      case ($urandom_range(5))
+        0: begin
+          axil_read_access(STATUS, result);
+          if (result.completed && (result.response !== OKAY || result.data[14:8] > 96 || result.data[2]))
+            fail($sformatf("STATUS read %s 0x%08h during traffic", response_name(result), result.data));
+        end
+        1: begin
+          axil_read_access(FRAME_COUNT, result);
+          if (result.completed && result.response !== OKAY)
+            fail("FRAME_COUNT read not OKAY during traffic");
+          if (result.completed && traffic_checks_registers) begin
+            if (result.data[15:0] < computed_before || result.data[15:0] > run_frames || result.data[31:16] != 0)
+              fail($sformatf("FRAME_COUNT 0x%08h after %0d frames", result.data, computed_before));
+            computed_before = result.data[15:0];
+          end
+        end
+        2: begin
+          axil_write_access(IRQ_STATUS, 32'h3, 4'hF, result);
+          if (result.completed && result.response !== OKAY)
+            fail("IRQ_STATUS write not OKAY during traffic");
+        end
+        3: if (traffic_checks_registers) begin
+          axil_write_access(SCALE_0 + 16'(4*n), register_image[n], 4'hF, result);
+          if (result.completed && result.response !== OKAY)
+            fail("SCALE write not OKAY during traffic");
+        end
+        4: begin
+          axil_read_access(SCALE_0 + 16'(4*n), result);
+          if (result.completed && (result.response !== OKAY
+              || (traffic_checks_registers && (result.data & SCALE_MASK) !== (register_image[n] & SCALE_MASK))))
+            fail($sformatf("SCALE_%0d read %s 0x%08h during traffic", n, response_name(result), result.data));
+        end
+        default: begin
+          axil_read_access(ENROLL_VALID, result);
+          if (result.completed && (result.response !== OKAY
+              || (traffic_checks_registers && result.data !== register_image[13])))
+            fail($sformatf("ENROLL_VALID read %s 0x%08h during traffic", response_name(result), result.data));
+        end
+      endcase
+      core_wait($urandom_range(0, 60));
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    wait (!traffic_running);
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic test_stall();
+    load_case("workload");
+    cycle_limit = 600_000 + run_frames * 20000;
+    irq_enable_setting = 32'h3;
+    axil_gap_percent = 40;
+    input_gap_percent = 40;
+    start_up();
+    traffic_checks_registers = 1'b1;
+    fork
+      register_traffic();
+      begin
+        output_mode = READY_NEVER;
+        queue_frames(run_frames);
+        core_wait(6000);
+        output_mode = READY_RANDOM;
+        for (int step = 0; output_index < run_frames * OUT_BEATS; step++) begin
+          core_wait(200);
+          if (step % 8 == 0)
+            input_gap_percent = $urandom_range(3) * 30;
+          if (step > run_frames * 200) begin
+            fail("frames not finished under random stalls");
+            break;
+          end
+        end
+        stop_traffic();
+      end
+    join
+    output_mode = READY_ALWAYS;
+    $display("stall episodes: %0d", stall_episodes);
+    if (stall_episodes < 1)
+      fail("the output was never held long enough to stall the engine");
+    check_counts("after the stall run");
+  endtask
+
+  // malformed frames between good ones
+  task automatic test_malformed();
+    int lengths [7] = '{7, 9, 1, 15, 16, 21, 4};
+    load_case("workload");
+    cycle_limit = 300_000 + run_frames * 6000;
+    irq_enable_setting = 32'h2;
+    start_up();
+
+    foreach (lengths[i]) begin
+      write_register(IRQ_STATUS, 32'h3);
+      core_wait(8);
+      if (irq)
+        fail("irq still high after IRQ_STATUS was cleared");
+      queue_malformed(lengths[i]);
+      wait_input_sent(2000);
+      core_wait(30);
+      expect_register(IRQ_STATUS, 32'h2, 32'h3, $sformatf("FRAME_DROPPED after a %0d-beat frame", lengths[i]));
+      if (!irq)
+        fail($sformatf("irq low after a %0d-beat frame was dropped", lengths[i]));
+      expect_register(FRAME_COUNT, {16'(dropped_since_reset), 16'(next_frame)}, ALL, "FRAME_COUNT after a drop");
+      queue_frame();
+      wait_frames_out(next_frame, FRAME_TIMEOUT);
+    end
+
+    // back to back, with a backlog in the input FIFO
+    for (int i = 0; i < 6; i++) begin
+      queue_frame();
+      queue_malformed($urandom_range(1) ? $urandom_range(1, 7) : $urandom_range(9, 24));
+    end
+    check_counts("after back-to-back malformed frames");
+
+    // with gaps on both streams
+    input_gap_percent = 50;
+    output_mode = READY_RANDOM;
+    for (int i = 0; i < 4 && next_frame < run_frames; i++) begin
+      queue_malformed($urandom_range(1) ? $urandom_range(1, 7) : $urandom_range(9, 24));
+      queue_frame();
+    end
+    wait_frames_out(next_frame, FRAME_TIMEOUT * 12);
+    output_mode = READY_ALWAYS;
+    check_counts("after malformed frames with gaps");
+    expect_register(IRQ_STATUS, 32'h2, 32'h2, "FRAME_DROPPED at the end");
+  endtask
+
+  // registers, window and interrupt
+  int unsigned irq_rise_cycle = 0;
+  logic        irq_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (irq && !irq_before)
+      irq_rise_cycle = cycle;
+    irq_before = irq;
+  end
+
+  task automatic check_read_write(input logic [15:0] address, input logic [31:0] mask);
+    logic [31:0] value;
+    value = $urandom;
+    write_register(address, value);
+    expect_register(address, value, mask, "read after write");
+    write_register(address, ~value);
+    expect_register(address, ~value, mask, "read after write");
+    write_register(address, ALL);
+    expect_register(address, ALL, mask, "read after write");
+    write_register(address, 32'h0);
+    expect_register(address, 32'h0, mask, "read after write");
+  endtask
+
+  task automatic check_strobes(input logic [15:0] address, input logic [31:0] mask);
+    logic [31:0] value;
+    logic [31:0] update;
+    logic [3:0]  strobe;
+    value = $urandom;
+    write_register(address, value);
+    for (int i = 0; i < 6; i++) begin
+      update = $urandom;
+      strobe = i == 0 ? 4'h0 : 4'($urandom);
+      write_register(address, update, strobe);
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          value[8*b +: 8] = update[8*b +: 8];
+      expect_register(address, value, mask, $sformatf("after a write with strobe %04b", strobe));
+    end
+    write_register(address, 32'h0);
+  endtask
+
+  task automatic wait_busy(input string label);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_register(STATUS, status);
+      if (status & BUSY) begin
+        if (status & IDLE)
+          fail($sformatf("%s: STATUS 0x%08h has BUSY and IDLE both set", label, status));
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS never showed BUSY", label));
+  endtask
+
+  task automatic test_registers();
+    logic [15:0]  unlisted [14] = '{16'h0018, 16'h001C, 16'h0054, 16'h0058, 16'h007C, 16'h0094, 16'h00FC,
+                                    16'h0100, 16'h0400, 16'h1000, 16'h1020, 16'h4014, 16'h8000, 16'hFFFC};
+    access_t      result;
+    access_t      second;
+    logic [31:0]  data;
+    logic [31:0]  command;
+    logic [127:0] pattern;
+    logic [127:0] row;
+    int           memory;
+    int           index;
+
+    load_case("workload");
+    cycle_limit = 1_500_000;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    pulse_resets(CORE_RESET_CYCLES, CFG_RESET_CYCLES, -1);
+    monitors_on = 1'b1;
+    core_wait(2);
+
+    // reset values
+    expect_register(CTRL, 32'h0, 32'h1, "CTRL reset value");
+    expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after reset");
+    expect_register(IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS reset value");
+    expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE reset value");
+    expect_register(FRAME_COUNT, 32'h0, ALL, "FRAME_COUNT after reset");
+    expect_register(ENROLL_VALID, 32'h0, ALL, "ENROLL_VALID reset value");
+    for (int n = 0; n < 13; n++)
+      expect_register(SCALE_0 + 16'(4*n), 32'h0, SCALE_MASK, $sformatf("SCALE_%0d reset value", n));
+    for (int k = 0; k < 4; k++)
+      expect_register(WIN_DATA_0 + 16'(4*k), 32'h0, ALL, $sformatf("WIN_DATA_%0d reset value", k));
+    expect_register(WIN_CMD, 32'h0, WIN_CMD_MASK, "WIN_CMD reset value");
+    if (irq)
+      fail("irq high after reset");
+
+    // read and write, byte strobes
+    check_read_write(CTRL, 32'h1);
+    check_read_write(IRQ_ENABLE, 32'h3);
+    check_read_write(ENROLL_VALID, ALL);
+    for (int n = 0; n < 13; n++)
+      check_read_write(SCALE_0 + 16'(4*n), SCALE_MASK);
+    for (int k = 0; k < 4; k++)
+      check_read_write(WIN_DATA_0 + 16'(4*k), ALL);
+    check_strobes(CTRL, 32'h1);
+    check_strobes(IRQ_ENABLE, 32'h3);
+    check_strobes(ENROLL_VALID, ALL);
+    check_strobes(SCALE_0 + 16'(4*$urandom_range(12)), SCALE_MASK);
+    check_strobes(WIN_DATA_0 + 16'(4*$urandom_range(3)), ALL);
+    staged_known = 1'b0;
+
+    // addr[1:0] is ignored
+    data = $urandom & SCALE_MASK;
+    write_register(SCALE_0 + 16'h3, data);
+    expect_register(SCALE_0 + 16'h1, data, SCALE_MASK, "SCALE_0 through addr[1:0] = 3 and 1");
+
+    // unlisted offsets, read-only registers
+    write_register(ENROLL_VALID, 32'h5A5A_A5A5);
+    foreach (unlisted[i]) begin
+      axil_read_access(unlisted[i], result);
+      if (!result.completed || result.response !== SLVERR || result.data !== 32'h0)
+        fail($sformatf("read of unlisted 0x%04h answered %s with 0x%08h, expected SLVERR and 0",
+                       unlisted[i], response_name(result), result.data));
+      expect_write_error(unlisted[i], ALL, 4'hF, "unlisted offset");
+    end
+    expect_register(ENROLL_VALID, 32'h5A5A_A5A5, ALL, "ENROLL_VALID after writes to unlisted offsets");
+    expect_register(SCALE_0, data, SCALE_MASK, "SCALE_0 after writes to unlisted offsets");
+    expect_register(CTRL, 32'h0, 32'h1, "CTRL after writes to unlisted offsets");
+    expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after writes to unlisted offsets");
+    write_register(STATUS, ALL);
+    write_register(FRAME_COUNT, ALL);
+    expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after a write");
+    expect_register(FRAME_COUNT, 32'h0, ALL, "FRAME_COUNT after a write");
+
+    // window: load, read back, scratch rows
+    load_memories();
+    expect_register(WIN_CMD, window_command(9, 63, 1), WIN_CMD_MASK, "WIN_CMD after the last load write");
+    for (int memory_index = 6; memory_index < 10; memory_index++) begin
+      expect_row(memory_index, 0, memory_image[memory_index*256], "read back");
+      expect_row(memory_index, 63, memory_image[memory_index*256 + 63], "read back");
+    end
+    for (int i = 0; i < 40; i++) begin
+      memory = $urandom_range(9);
+      index = $urandom_range(memory < 6 ? 255 : 63);
+      expect_row(memory, index, memory_image[memory*256 + index], "read back");
+    end
+    expect_register(WIN_CMD, window_command(memory, index, 0), WIN_CMD_MASK, "WIN_CMD after a window read");
+    for (int r = 250; r < 256; r++) begin
+      row = {$urandom, $urandom, $urandom, $urandom};
+      window_write(4 + r % 2, r, row);
+      expect_row(4 + r % 2, r, row, "scratch row");
+      window_write(4 + r % 2, r, memory_image[(4 + r % 2)*256 + r]);
+    end
+
+    // WIN_CMD bytes with a low strobe are taken as 0
+    stage_row({$urandom, $urandom, $urandom, $urandom});
+    write_register(WIN_CMD, window_command(9, 7, 1), 4'b0001);
+    expect_register(WIN_CMD, window_command(0, 7, 0), WIN_CMD_MASK, "WIN_CMD written with strobe 0001");
+    staged_known = 1'b0;
+    read_window_data(row);
+    if (row !== memory_image[7])
+      fail($sformatf("WIN_CMD with strobe 0001 did not read MEM 0 row 7: 0x%032h", row));
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    stage_row(pattern);
+    write_register(WIN_CMD, window_command(4, 8'h55, 1), 4'b0110);
+    expect_row(4, 0, pattern, "MEM 4 row 0 written by WIN_CMD with strobe 0110");
+    expect_row(4, 8'h55, memory_image[4*256 + 8'h55], "MEM 4 row 0x55 after WIN_CMD with strobe 0110");
+    window_write(4, 0, memory_image[4*256]);
+
+    // MEM above 9
+    for (int m = 10; m < 16; m++) begin
+      pattern = {$urandom, $urandom, $urandom, $urandom};
+      stage_row(pattern);
+      expect_write_error(WIN_CMD, window_command(m, 3, 1), 4'hF, $sformatf("window write to MEM %0d", m));
+      expect_write_error(WIN_CMD, window_command(m, 3, 0), 4'hF, $sformatf("window read of MEM %0d", m));
+      staged_known = 1'b0;
+      read_window_data(row);
+      if (row !== pattern)
+        fail($sformatf("WIN_DATA changed by a window access to MEM %0d", m));
+      expect_row(m - 8, 3, memory_image[(m - 8)*256 + 3], $sformatf("after a window write to MEM %0d", m));
+    end
+
+    // WIN_CMD while enabled
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    stage_row(pattern);
+    read_register(WIN_CMD, command);
+    write_register(CTRL, 32'h1);
+    expect_write_error(WIN_CMD, window_command(4, 251, 1), 4'hF, "window write while enabled");
+    expect_write_error(WIN_CMD, window_command(4, 251, 0), 4'hF, "window read while enabled");
+    expect_register(WIN_CMD, command, WIN_CMD_MASK, "WIN_CMD after SLVERR while enabled");
+    staged_known = 1'b0;
+    read_window_data(row);
+    if (row !== pattern)
+      fail("WIN_DATA changed by a window access while enabled");
+    write_register(CTRL, 32'h0);
+    expect_row(4, 251, memory_image[4*256 + 251], "row after a window write while enabled");
+
+    // same-cycle write and read of one register, then independent channels
+    irq_enable_setting = 32'h0;
+    program_registers();
+    check_same_cycle();
+    check_independent_channels();
+
+    // FRAME_READY, BUSY, IDLE, FRAME_DONE without its enable
+    write_register(CTRL, 32'h0);
+    queue_frame();
+    wait_input_sent(1000);
+    core_wait(20);
+    expect_register(STATUS, IDLE | FRAME_READY, STATUS_MASK, "STATUS with a frame waiting and ENABLE clear");
+    write_register(CTRL, 32'h1);
+    wait_busy("first frame");
+    check_counts("after one frame");
+    expect_register(IRQ_STATUS, 32'h1, 32'h3, "FRAME_DONE after one frame");
+    if (irq)
+      fail("irq high with IRQ_ENABLE clear");
+
+    // interrupt enable and RW1C
+    write_register(IRQ_ENABLE, 32'h1);
+    core_wait(8);
+    if (!irq)
+      fail("irq low with FRAME_DONE set and enabled");
+    write_register(IRQ_STATUS, 32'h0);
+    write_register(IRQ_STATUS, 32'h1, 4'h0);
+    write_register(IRQ_STATUS, 32'h2);
+    expect_register(IRQ_STATUS, 32'h1, 32'h3, "FRAME_DONE after writes of 0");
+    write_register(IRQ_STATUS, 32'h1);
+    expect_register(IRQ_STATUS, 32'h0, 32'h3, "FRAME_DONE after a write of 1");
+    core_wait(8);
+    if (irq)
+      fail("irq high after FRAME_DONE was cleared");
+    write_register(IRQ_ENABLE, 32'h2);
+    queue_malformed(5);
+    wait_input_sent(1000);
+    core_wait(30);
+    expect_register(IRQ_STATUS, 32'h2, 32'h3, "FRAME_DROPPED after a 5-beat frame");
+    expect_register(FRAME_COUNT, {16'(dropped_since_reset), 16'(next_frame)}, ALL, "FRAME_COUNT after a drop");
+    if (!irq)
+      fail("irq low with FRAME_DROPPED set and enabled");
+    write_register(IRQ_ENABLE, 32'h1);
+    core_wait(8);
+    if (irq)
+      fail("irq high with FRAME_DROPPED set but not enabled");
+    write_register(IRQ_STATUS, 32'h2);
+    expect_register(IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after clearing FRAME_DROPPED");
+
+    // ENABLE cleared during a frame; WIN_CMD while busy
+    queue_frames(2);
+    wait_busy("frame before ENABLE is cleared");
+    write_register(CTRL, 32'h0);
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    stage_row(pattern);
+    read_register(WIN_CMD, command);
+    expect_write_error(WIN_CMD, window_command(4, 252, 1), 4'hF, "window write while busy");
+    expect_register(WIN_CMD, command, WIN_CMD_MASK, "WIN_CMD after SLVERR while busy");
+    wait_frames_out(next_frame - 1, FRAME_TIMEOUT);
+    core_wait(2000);
+    if (output_index != (next_frame - 1) * OUT_BEATS)
+      fail("a frame started with ENABLE clear");
+    expect_register(STATUS, IDLE | FRAME_READY, STATUS_MASK & ~32'h7F00, "STATUS with ENABLE clear and a frame waiting");
+    staged_known = 1'b0;
+    read_window_data(row);
+    if (row !== pattern)
+      fail("WIN_DATA changed by a window access while busy");
+    expect_row(4, 252, memory_image[4*256 + 252], "row after a window write while busy");
+    write_register(CTRL, 32'h1);
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+
+    // scales and enrollment written during a frame
+    queue_frame();
+    wait_busy("frame with registers rewritten");
+    for (int n = 0; n < 13; n++)
+      write_register(SCALE_0 + 16'(4*n), $urandom);
+    write_register(ENROLL_VALID, ~register_image[13]);
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+    check_counts("after registers were rewritten during a frame");
+    program_registers();
+
+    // an IRQ_STATUS clear in the cycle of its event
+    irq_clear_sweep();
+  endtask
+
+  // A write and a read of SCALE_3 accepted at one edge: the read returns the old value.
+  task automatic check_same_cycle();
+    access_t write_result;
+    access_t read_result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit met;
+    met = 1'b0;
+    for (int offset = 0; offset < 6 && !met; offset++) begin
+      old_value = $urandom & SCALE_MASK;
+      new_value = ~old_value & SCALE_MASK;
+      write_register(SCALE_0 + 16'hC, old_value);
+      cfg_tick();
+      fork
+        begin
+          repeat (offset % 3) cfg_tick();
+          axil_write_access(SCALE_0 + 16'hC, new_value, 4'hF, write_result);
+        end
+        begin
+          repeat (offset / 3) cfg_tick();
+          axil_read_access(SCALE_0 + 16'hC, read_result);
+        end
+      join
+      if (write_result.response !== OKAY || read_result.response !== OKAY)
+        fail("write or read of SCALE_3 not OKAY");
+      if (write_result.accept_cycle == read_result.accept_cycle) begin
+        met = 1'b1;
+        $display("write and read of SCALE_3 accepted together at cycle %0d", read_result.accept_cycle);
+        if ((read_result.data & SCALE_MASK) !== old_value)
+          fail($sformatf("read accepted with a write of SCALE_3 returned 0x%08h, expected the old 0x%08h",
+                         read_result.data, old_value));
+      end
+    end
+    if (!met)
+      fail("a write and a read were never accepted at the same edge");
+    write_register(SCALE_0 + 16'hC, register_image[3]);
+  endtask
+
+  // A read completes while a write response waits, and a write while a read response waits.
+  task automatic check_independent_channels();
+    access_t write_result;
+    access_t read_result;
+    bready_hold = 1'b1;
+    fork
+      axil_write_access(SCALE_0 + 16'h10, register_image[4], 4'hF, write_result);
+      begin
+        repeat (6) cfg_tick();
+        axil_read_access(ENROLL_VALID, read_result);
+        if (!read_result.completed || read_result.data !== register_image[13])
+          fail("read not completed while a write response was held");
+        bready_hold = 1'b0;
+      end
+    join
+    if (!write_result.completed || write_result.response !== OKAY)
+      fail("write with its response held not OKAY");
+    rready_hold = 1'b1;
+    fork
+      axil_read_access(ENROLL_VALID, read_result);
+      begin
+        repeat (6) cfg_tick();
+        axil_write_access(SCALE_0 + 16'h10, register_image[4], 4'hF, write_result);
+        if (!write_result.completed || write_result.response !== OKAY)
+          fail("write not completed while a read response was held");
+        rready_hold = 1'b0;
+      end
+    join
+    if (!read_result.completed || read_result.data !== register_image[13])
+      fail("read with its response held returned wrong data");
+  endtask
+
+  // Clears FRAME_DONE at a range of times around its event. Either the bit is still set
+  // afterwards, or it was seen on irq before the clear.
+  task automatic irq_clear_sweep();
+    int unsigned rise_delay;
+    int          kept;
+    logic [31:0] status;
+    kept = 0;
+    write_register(IRQ_ENABLE, 32'h1);
+    write_register(IRQ_STATUS, 32'h3);
+    ensure_frames(1);
+    core_wait(8);
+    queue_frame();
+    wait_input_sent(1000);
+    while (!irq || irq_rise_cycle < input_last_cycle) begin
+      core_tick();
+      if (cycle - input_last_cycle > FRAME_TIMEOUT) begin
+        fail("irq never rose after a frame with FRAME_DONE enabled");
+        return;
+      end
+    end
+    rise_delay = irq_rise_cycle - input_last_cycle;
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+    for (int offset = -16; offset <= 4; offset++) begin
+      ensure_frames(1);
+      write_register(IRQ_STATUS, 32'h3);
+      core_wait(8);
+      if (irq)
+        fail("irq high after FRAME_DONE was cleared");
+      irq_seen = 1'b0;
+      queue_frame();
+      wait_input_sent(1000);
+      while (int'(cycle - input_last_cycle) < int'(rise_delay) + offset)
+        core_tick();
+      write_register(IRQ_STATUS, 32'h1);
+      wait_frames_out(next_frame, FRAME_TIMEOUT);
+      core_wait(40);
+      read_register(IRQ_STATUS, status);
+      kept += status[0];
+      if (!status[0] && !irq_seen)
+        fail($sformatf("FRAME_DONE lost: cleared %0d cycles from its event and never set", offset));
+      core_wait(4);
+      if (irq !== status[0])
+        fail($sformatf("irq %0d with FRAME_DONE %0d and enabled", irq, status[0]));
+    end
+    $display("FRAME_DONE clear sweep: kept set at %0d of 21 offsets", kept);
+    if (kept == 0 || kept == 21)
+      fail("the FRAME_DONE clear sweep did not straddle the event");
+    check_counts("after the interrupt sweep");
+  endtask
+
+  // resets
+  int frames_per_restart = 4;
+
+  task automatic expect_reset_values(input bit with_irq_status);
+    expect_register(CTRL, 32'h0, 32'h1, "CTRL after cfg_rst_n");
+    if (with_irq_status)
+      expect_register(IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after cfg_rst_n");
+    expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after cfg_rst_n");
+    expect_register(ENROLL_VALID, 32'h0, ALL, "ENROLL_VALID after cfg_rst_n");
+    for (int n = 0; n < 13; n++)
+      expect_register(SCALE_0 + 16'(4*n), 32'h0, SCALE_MASK, $sformatf("SCALE_%0d after cfg_rst_n", n));
+    for (int k = 0; k < 4; k++)
+      expect_register(WIN_DATA_0 + 16'(4*k), 32'h0, ALL, $sformatf("WIN_DATA_%0d after cfg_rst_n", k));
+    expect_register(WIN_CMD, 32'h0, WIN_CMD_MASK, "WIN_CMD after cfg_rst_n");
+    if (irq)
+      fail("irq high after cfg_rst_n");
+  endtask
+
+  task automatic expect_programmed_values();
+    expect_register(CTRL, 32'h1, 32'h1, "CTRL kept through rst_n");
+    expect_register(IRQ_ENABLE, irq_enable_setting, 32'h3, "IRQ_ENABLE kept through rst_n");
+    expect_register(ENROLL_VALID, register_image[13], ALL, "ENROLL_VALID kept through rst_n");
+    for (int n = 0; n < 13; n++)
+      expect_register(SCALE_0 + 16'(4*n), register_image[n], SCALE_MASK, $sformatf("SCALE_%0d kept through rst_n", n));
+  endtask
+
+  // A random point of the traffic: frame position, FIFO levels, stalls and both clock phases.
+  task automatic random_traffic_state();
+    input_gap_percent = $urandom_range(3) == 0 ? 60 : 0;
+    case ($urandom_range(3))
+      0: output_mode = READY_NEVER;
+      1: output_mode = READY_RANDOM;
+      default: output_mode = READY_ALWAYS;
+    endcase
+    core_wait($urandom_range(1, 4500));
+  endtask
+
+  // rst_n, alone or with cfg_rst_n, at a random point of the traffic. The frames start
+  // again from frame 0, and the first beat waits at the port as the reset ends.
+  task automatic core_reset_in_traffic(input int cfg_length);
+    logic [31:0] status;
+    ensure_frames(frames_per_restart);
+    queue_frames(frames_per_restart);
+    random_traffic_state();
+    input_gap_percent = 0;
+    pulse_resets(CORE_RESET_CYCLES, cfg_length, frames_per_restart);
+    output_mode = READY_ALWAYS;
+    core_wait(3);
+    if (input_first_pending || input_first_cycle > core_reset_end + 2)
+      fail($sformatf("first beat after rst_n not taken by cycle %0d", core_reset_end + 2));
+    expect_register(FRAME_COUNT, 32'h0, ALL, "FRAME_COUNT after rst_n");
+    read_register(STATUS, status);
+    if ((status & (CORE_RESET | 32'h7F00)) != 0)
+      fail($sformatf("STATUS 0x%08h after rst_n: CORE_RESET or RING_FILL not 0", status));
+    if (cfg_length > 0) begin
+      expect_reset_values(1'b0);
+      program_registers();
+    end else begin
+      expect_programmed_values();
+    end
+  endtask
+
+  // cfg_rst_n alone at a random point. The frame in flight finishes and no other starts
+  // until the registers are written again.
+  task automatic cfg_reset_in_traffic();
+    int held;
+    logic [31:0] status;
+    ensure_frames(3);
+    queue_frames(3);
+    fork
+      register_traffic();
+      begin
+        random_traffic_state();
+        pulse_resets(0, CFG_RESET_CYCLES, -1);
+        stop_traffic();
+      end
+    join
+    output_mode = READY_ALWAYS;
+    expect_reset_values(1'b0);
+    check_no_frame_starts();
+    input_gap_percent = 0;
+    program_registers();
+    wait_frames_out(next_frame, FRAME_TIMEOUT * 3);
+  endtask
+
+  task automatic check_no_frame_starts();
+    int held;
+    wait_idle(FRAME_TIMEOUT);
+    held = output_index;
+    core_wait(600);
+    if (output_index != held)
+      fail("a frame started after cfg_rst_n cleared ENABLE");
+    if (held % OUT_BEATS != 0)
+      fail($sformatf("output stopped inside a frame (beat %0d)", held % OUT_BEATS));
+    expect_register(STATUS, IDLE, IDLE | BUSY, "STATUS after cfg_rst_n");
+  endtask
+
+  // The output is held until the engine stalls, then the reset comes.
+  task automatic reset_during_stall(input int core_length, input int cfg_length);
+    logic [31:0] status;
+    ensure_frames(3);
+    output_mode = READY_NEVER;
+    input_gap_percent = 0;
+    queue_frames(3);
+    core_wait(5000);
+    read_register(STATUS, status);
+    if (!(status & BUSY))
+      fail($sformatf("engine not held busy by a full output FIFO (STATUS 0x%08h)", status));
+    pulse_resets(core_length, cfg_length, core_length > 0 ? frames_per_restart : -1);
+    core_wait(100);
+    output_mode = READY_ALWAYS;
+    if (cfg_length > 0) begin
+      check_no_frame_starts();
+      program_registers();
+    end
+    wait_frames_out(next_frame, FRAME_TIMEOUT * 4);
+  endtask
+
+  task automatic long_core_reset_checks();
+    access_t      result;
+    logic [31:0]  command;
+    logic [127:0] pattern;
+    logic [127:0] row;
+    write_register(CTRL, 32'h0);
+    wait_idle(FRAME_TIMEOUT);
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    stage_row(pattern);
+    read_register(WIN_CMD, command);
+    fork
+      pulse_resets(80, 0, 0);
+      begin
+        core_wait(6);
+        expect_register(STATUS, CORE_RESET, CORE_RESET, "STATUS while rst_n is applied");
+        axil_write_access(WIN_CMD, window_command(4, 252, 1), 4'hF, result);
+        if (!result.completed || result.response !== SLVERR)
+          fail($sformatf("window write while rst_n is applied answered %s", response_name(result)));
+        expect_register(WIN_CMD, command, WIN_CMD_MASK, "WIN_CMD after SLVERR in rst_n");
+      end
+    join
+    core_wait(4);
+    if (result.accept_cycle < core_reset_start + RESET_MARGIN || result.accept_cycle > core_reset_end)
+      fail($sformatf("bench: window write accepted at cycle %0d, outside the reset from %0d to %0d",
+                     result.accept_cycle, core_reset_start, core_reset_end));
+    expect_register(STATUS, IDLE, IDLE | BUSY | CORE_RESET, "STATUS after rst_n");
+    staged_known = 1'b0;
+    read_window_data(row);
+    if (row !== pattern)
+      fail("WIN_DATA changed by a window write in rst_n");
+    expect_row(4, 252, scratch_row(4, 252), "row after a window write in rst_n");
+    write_register(CTRL, 32'h1);
+  endtask
+
+  // rows 250 to 255 of W2 are never read by the engine
+  logic [127:0] scratch_rows [2][6];
+  bit           scratch_loaded = 1'b0;
+
+  function automatic logic [127:0] scratch_row(input int memory, input int row);
+    return scratch_loaded ? scratch_rows[memory - 4][row - 250] : memory_image[memory*256 + row];
+  endfunction
+
+  // A window write or read with a reset asserted in each cycle around it, from a little
+  // before the request to just after its response.
+  task automatic window_reset_sweep(input int core_length, input int cfg_length, input bit write);
+    access_t      result;
+    logic [127:0] old_row;
+    logic [127:0] new_row;
+    logic [127:0] written;
+    logic [127:0] row_after;
+    logic [127:0] data_after;
+    bit           late;
+    bit           within_reset;
+    bit           pinned;
+    int           duration;
+    int           memory;
+    int           row;
+    int           tally [3];
+    string        label;
+
+    if (!scratch_loaded) begin
+      for (int m = 4; m < 6; m++)
+        for (int r = 250; r < 256; r++)
+          scratch_rows[m - 4][r - 250] = memory_image[m*256 + r];
+      scratch_loaded = 1'b1;
+    end
+    write_register(CTRL, 32'h0);
+    wait_idle(FRAME_TIMEOUT);
+
+    stage_row({$urandom, $urandom, $urandom, $urandom});
+    cfg_tick();
+    axil_write_access(WIN_CMD, window_command(4, 250, write), 4'hF, result);
+    duration = int'(result.response_cycle - result.present_cycle);
+    if (write)
+      scratch_rows[0][0] = staged_row;
+
+    tally = '{0, 0, 0};
+    for (int offset = -12; offset <= duration + 2; offset++) begin
+      memory = 4 + (offset & 1);
+      row = 250 + (offset + 12) % 6;
+      label = $sformatf("window %s of MEM %0d row %0d, reset at offset %0d", write ? "write" : "read", memory, row, offset);
+      old_row = scratch_row(memory, row);
+      new_row = {$urandom, $urandom, $urandom, $urandom};
+      stage_row(new_row);
+      cfg_tick();
+      fork
+        begin
+          if (offset > 0)
+            core_wait(offset);
+          pulse_resets(core_length, cfg_length, core_length > 0 ? 0 : -1);
+        end
+        begin
+          if (offset < 0)
+            core_wait(-offset);
+          axil_write_access(WIN_CMD, window_command(memory, row, write), 4'hF, result);
+        end
+      join
+      core_wait(40);
+
+      // where the request fell against each reset
+      late = result.accept_cycle > core_reset_end && (cfg_length == 0 || result.accept_cycle > cfg_reset_end);
+      within_reset = core_length > 0 && result.accept_cycle >= core_reset_start + RESET_MARGIN
+               && result.accept_cycle <= core_reset_end;
+      pinned = core_length > 0 && result.completed && result.accept_cycle <= core_reset_end
+               && result.response_cycle >= core_reset_start + RESET_MARGIN + 2;
+      written = cfg_length > 0 && result.accept_cycle > cfg_reset_end ? '0 : new_row;
+
+      tally[!result.completed ? 2 : result.response === OKAY ? 0 : 1]++;
+      if (!result.completed && !(cfg_length > 0 && result.accept_cycle <= cfg_reset_start))
+        fail($sformatf("%s: no response", label));
+      if (result.completed && result.response !== OKAY && result.response !== SLVERR)
+        fail($sformatf("%s: answered %s", label, response_name(result)));
+      if (result.completed && result.response === SLVERR && core_length == 0)
+        fail($sformatf("%s: SLVERR from cfg_rst_n alone", label));
+      if ((within_reset || pinned) && result.completed && result.response !== SLVERR)
+        fail($sformatf("%s: answered %s, expected SLVERR (rst_n from cycle %0d, accepted %0d, answered %0d)",
+                       label, response_name(result), core_reset_start, result.accept_cycle, result.response_cycle));
+      if (late && (!result.completed || result.response !== OKAY))
+        fail($sformatf("%s: first access after the reset answered %s", label, response_name(result)));
+
+      staged_known = 1'b0;
+      read_window_data(data_after);
+      if (write) begin
+        if (cfg_length > 0 && data_after !== '0)
+          fail($sformatf("%s: WIN_DATA 0x%032h after cfg_rst_n", label, data_after));
+        if (cfg_length == 0 && data_after !== new_row)
+          fail($sformatf("%s: WIN_DATA changed by rst_n", label));
+        window_read(memory, row, row_after);
+        if (result.completed && result.response === OKAY && row_after !== written)
+          fail($sformatf("%s: answered OKAY but the row reads 0x%032h, expected 0x%032h", label, row_after, written));
+        else if (row_after !== old_row && row_after !== written)
+          fail($sformatf("%s: row reads 0x%032h, neither old 0x%032h nor new 0x%032h", label, row_after, old_row, written));
+        else if (within_reset && row_after !== old_row)
+          fail($sformatf("%s: row written although rst_n was applied", label));
+        scratch_rows[memory - 4][row - 250] = row_after;
+      end else begin
+        if (cfg_length > 0) begin
+          if (late && data_after !== old_row)
+            fail($sformatf("%s: WIN_DATA 0x%032h after a read that followed the reset", label, data_after));
+          if (!late && data_after !== '0)
+            fail($sformatf("%s: WIN_DATA 0x%032h after cfg_rst_n, expected 0", label, data_after));
+        end else begin
+          if (result.response === OKAY && data_after !== old_row)
+            fail($sformatf("%s: answered OKAY but WIN_DATA reads 0x%032h", label, data_after));
+          else if (data_after !== old_row && data_after !== new_row)
+            fail($sformatf("%s: WIN_DATA reads 0x%032h, neither the row nor its old value", label, data_after));
+          else if (within_reset && data_after !== new_row)
+            fail($sformatf("%s: WIN_DATA loaded although rst_n was applied", label));
+        end
+        window_read(memory, row, row_after);
+        if (row_after !== old_row)
+          fail($sformatf("%s: row changed by a read", label));
+      end
+    end
+    $display("window %s sweep, rst_n %0d and cfg_rst_n %0d cycles: %0d OKAY, %0d SLVERR, %0d dropped",
+             write ? "write" : "read", core_length, cfg_length, tally[0], tally[1], tally[2]);
+    if (tally[0] == 0 || tally[core_length > 0 ? 1 : 2] == 0)
+      fail("the window sweep did not straddle the access");
+    if (cfg_length > 0)
+      program_registers();
+    else
+      write_register(CTRL, 32'h1);
+  endtask
+
+  // A register write and read with a reset asserted in each cycle around them.
+  task automatic register_reset_sweep(input int core_length, input int cfg_length);
+    access_t     write_result;
+    access_t     read_result;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          duration;
+    cfg_tick();
+    axil_write_access(SCALE_0 + 16'h14, register_image[5], 4'hF, write_result);
+    duration = int'(write_result.response_cycle - write_result.present_cycle);
+    for (int offset = -12; offset <= duration + 2; offset++) begin
+      value = $urandom & SCALE_MASK;
+      cfg_tick();
+      fork
+        begin
+          if (offset > 0)
+            core_wait(offset);
+          pulse_resets(core_length, cfg_length, core_length > 0 ? 0 : -1);
+        end
+        begin
+          if (offset < 0)
+            core_wait(-offset);
+          fork
+            axil_write_access(SCALE_0 + 16'h14, value, 4'hF, write_result);
+            axil_read_access(IRQ_ENABLE, read_result);
+          join
+        end
+      join
+      core_wait(4);
+      read_register(SCALE_0 + 16'h14, data);
+      if (cfg_length == 0) begin
+        if (!write_result.completed || write_result.response !== OKAY || (data & SCALE_MASK) !== value)
+          fail($sformatf("register write across rst_n at offset %0d: %s, reads 0x%08h, expected 0x%08h",
+                         offset, response_name(write_result), data, value));
+        if (!read_result.completed || read_result.response !== OKAY || read_result.data[1:0] !== irq_enable_setting[1:0])
+          fail($sformatf("register read across rst_n at offset %0d: %s 0x%08h", offset,
+                         response_name(read_result), read_result.data));
+      end else begin
+        if (write_result.completed && write_result.response !== OKAY)
+          fail($sformatf("register write across cfg_rst_n at offset %0d answered %s", offset, response_name(write_result)));
+        if (write_result.accept_cycle > cfg_reset_end) begin
+          if (!write_result.completed || (data & SCALE_MASK) !== value)
+            fail($sformatf("first write after cfg_rst_n at offset %0d: %s, reads 0x%08h, expected 0x%08h",
+                           offset, response_name(write_result), data, value));
+        end else if ((data & SCALE_MASK) !== 0)
+          fail($sformatf("SCALE_5 0x%08h after cfg_rst_n at offset %0d", data, offset));
+        if (read_result.completed && read_result.response !== OKAY)
+          fail($sformatf("register read across cfg_rst_n at offset %0d answered %s", offset, response_name(read_result)));
+        if (read_result.completed && read_result.data[1:0] !==
+            (read_result.accept_cycle > cfg_reset_end ? 2'b00 : irq_enable_setting[1:0]))
+          fail($sformatf("IRQ_ENABLE read 0x%08h across cfg_rst_n at offset %0d", read_result.data, offset));
+        if (!read_result.completed && read_result.accept_cycle > cfg_reset_end)
+          fail($sformatf("first read after cfg_rst_n at offset %0d not answered", offset));
+        write_register(IRQ_ENABLE, irq_enable_setting);
+      end
+    end
+    if (cfg_length > 0)
+      program_registers();
+    else
+      write_register(SCALE_0 + 16'h14, register_image[5]);
+  endtask
+
+  // rst_n in each cycle around a frame's last output beat: once that beat has left,
+  // FRAME_DONE must reach IRQ_STATUS.
+  task automatic frame_done_reset_sweep();
+    int unsigned done_delay;
+    int unsigned target;
+    bit          done_before;
+    int          checked;
+    logic [31:0] status;
+    checked = 0;
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    pulse_resets(CORE_RESET_CYCLES, 0, 0);
+    write_register(IRQ_STATUS, 32'h3);
+    queue_frame();
+    wait_frames_out(1, FRAME_TIMEOUT);
+    done_delay = frame_done_cycle[0] - input_last_cycle;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -3; offset <= 5; offset++) begin
+        pulse_resets(CORE_RESET_CYCLES, 0, 0);
+        write_register(IRQ_STATUS, 32'h3);
+        cfg_tick();
+        core_wait(phase);
+        queue_frame();
+        wait_input_sent(1000);
+        target = input_last_cycle + done_delay + offset - 1;
+        while (cycle < target)
+          core_tick();
+        done_before = output_index >= OUT_BEATS;
+        pulse_resets(CORE_RESET_CYCLES, 0, 0);
+        core_wait(30);
+        read_register(IRQ_STATUS, status);
+        checked += done_before;
+        if (done_before && !status[0])
+          fail($sformatf("FRAME_DONE lost to rst_n %0d cycles after the frame's last beat left", offset));
+      end
+    $display("FRAME_DONE rst_n sweep: %0d of 18 resets came after the last beat left", checked);
+    if (checked == 0 || checked == 18)
+      fail("the FRAME_DONE rst_n sweep did not straddle the last beat");
+  endtask
+
+  // cfg_rst_n around a frame start, for both phases of cfg_clk
+  task automatic cfg_reset_frame_start_sweep();
+    int unsigned start;
+    int          held_back;
+    logic [31:0] status;
+    held_back = 0;
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -3; offset <= 6; offset++) begin
+        ensure_frames(1);
+        wait_frames_out(next_frame, FRAME_TIMEOUT);
+        wait_idle(FRAME_TIMEOUT);
+        cfg_tick();
+        core_wait(phase);
+        start = cycle;
+        queue_frame();
+        while (int'(cycle - start) < IN_BEATS + 1 + offset)
+          core_tick();
+        pulse_resets(0, CFG_RESET_CYCLES, -1);
+        wait_idle(FRAME_TIMEOUT);
+        core_wait(40);
+        if (output_index != next_frame * OUT_BEATS) begin
+          held_back++;
+          core_wait(300);
+          if (output_index != (next_frame - 1) * OUT_BEATS)
+            fail($sformatf("cfg_rst_n at offset %0d: frame neither finished nor held back", offset));
+          expect_register(STATUS, IDLE | FRAME_READY, IDLE | BUSY | FRAME_READY, "STATUS with a frame held back");
+        end
+        program_registers();
+      end
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+    $display("cfg_rst_n frame start sweep: %0d of 20 frames held back until ENABLE", held_back);
+    if (held_back == 0 || held_back == 20)
+      fail("the cfg_rst_n sweep did not straddle the frame start");
+  endtask
+
+  task automatic test_reset_core();
+    load_case("workload");
+    cycle_limit = 2_000_000;
+    irq_enable_setting = 32'h3;
+    start_up();
+    for (int i = 0; i < 8; i++)
+      core_reset_in_traffic(0);
+    reset_during_stall(CORE_RESET_CYCLES, 0);
+    check_counts("after the traffic resets");
+    long_core_reset_checks();
+    window_reset_sweep(CORE_RESET_CYCLES, 0, 1'b1);
+    window_reset_sweep(CORE_RESET_CYCLES, 0, 1'b0);
+    register_reset_sweep(CORE_RESET_CYCLES, 0);
+    frame_done_reset_sweep();
+    restart_after_sweeps();
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] status;
+    load_case("workload");
+    cycle_limit = 2_000_000;
+    irq_enable_setting = 32'h3;
+    start_up();
+    for (int i = 0; i < 5; i++)
+      cfg_reset_in_traffic();
+    reset_during_stall(0, CFG_RESET_CYCLES);
+    cfg_reset_frame_start_sweep();
+    window_reset_sweep(0, CFG_RESET_CYCLES, 1'b1);
+    window_reset_sweep(0, CFG_RESET_CYCLES, 1'b0);
+    register_reset_sweep(0, CFG_RESET_CYCLES);
+    ensure_frames(1);
+    write_register(IRQ_STATUS, 32'h3);
+    queue_frame();
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+    core_wait(20);
+    expect_register(IRQ_STATUS, 32'h1, 32'h1, "FRAME_DONE after the cfg_rst_n sweeps");
+  endtask
+
+  task automatic test_reset_both();
+    load_case("workload");
+    cycle_limit = 2_000_000;
+    irq_enable_setting = 32'h3;
+    start_up();
+    for (int i = 0; i < 6; i++)
+      core_reset_in_traffic(CFG_RESET_CYCLES);
+    reset_during_stall(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+    window_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 1'b1);
+    window_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 1'b0);
+    register_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+    restart_after_sweeps();
+  endtask
+
+  // after the sweeps, a few frames from frame 0 and the counts
+  task automatic restart_after_sweeps();
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    pulse_resets(CORE_RESET_CYCLES, 0, frames_per_restart);
+    wait_frames_out(frames_per_restart, FRAME_TIMEOUT * frames_per_restart);
+    check_counts("after the reset sweeps");
+  endtask
+
+  initial begin
+    int seed;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": test_workload();
+      "hop": test_hop();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "malformed": test_malformed();
+      "softmax": test_softmax();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
