@@ -69,3 +69,27 @@ check-floorplan: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Verification, CI and sign-off
+include scripts/checks.mk
+
+SIGNOFF_CONFIG := signoff/challis_tsvad.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-check function early signoff picture
+
+model-check:
+	python3 model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+
+early: $(BUILD)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/scan_stitch.odb --out build/signoff/early
+
+ci: model-check function ci-place early
+
+# layout picture for the README and runs/, from the latest placed database
+picture: $(BUILD)/place.odb
+	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' | $(OPENROAD) > $(LOGS)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/place.def runs/layout.png
