@@ -438,7 +438,10 @@ def test_regeneration(cases):
                 total += os.path.getsize(fresh)
                 check(os.path.isfile(committed) and filecmp.cmp(fresh, committed, shallow=False),
                       "%s differs from its generator" % os.path.relpath(committed, cases))
-        for directory, _, names in os.walk(cases):
+        # Only the case folders that the generator writes; tests/cases also
+        # holds the bad inputs of other checks.
+        generated = [os.path.join(cases, case) for case in os.listdir(scratch)]
+        for directory, _, names in (entry for folder in generated for entry in os.walk(folder)):
             for name in names:
                 committed = os.path.join(directory, name)
                 check(os.path.isfile(os.path.join(scratch, os.path.relpath(committed, cases))),
