@@ -58,6 +58,8 @@
       "+test=reset_both +seed=11",
       "+test=malformed",
       "+test=softmax",
+      "+test=softmax +case=dominant",
+      "+test=softmax +case=ring",
       "+test=registers"
     ]
   },

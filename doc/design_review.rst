@@ -46,8 +46,8 @@ First review
      - serious
      - p saturates at 0xFFFF; the sigmoid tops out at 32,767 and tanh at
        +-32,766; exponents keep a 17th bit.
-     - bench run ``softmax`` (cases one_slot, dominant, ring with all 128
-       scores equal)
+     - bench runs ``softmax`` with the cases one_slot, dominant and ring
+       (all 128 scores equal)
    * - R4
      - Synchronous resets could not reach registers behind closed clock
        gates; rst_n during a stall left the stall copies at 1 and the old
@@ -55,23 +55,23 @@ First review
      - serious
      - Each domain's registered reset opens every clock gate of the domain;
        the stall copies are held at 0 during rst_n.
-     - bench run ``resets`` (rst_n during a stall and at random points);
-       the four-state reset simulation
+     - bench runs ``reset_core`` and ``reset_both`` (rst_n during a stall
+       and at random points); the four-state reset simulation
    * - R5
      - Framing by beat count shifted every later frame after a cut or
        malformed frame, with no error.
      - serious
      - Frames are delimited by tlast; a frame whose tlast is not on its
        eighth beat is dropped whole with an error bit and the interrupt.
-     - bench runs ``malformed`` and ``resets``
+     - bench runs ``malformed`` and ``reset_core``
    * - R6
      - rst_n during a window access lost a write behind an OKAY, or left a
        read without a response.
      - serious
      - An access in flight at rst_n is answered SLVERR and leaves the row
        wholly old or wholly new; none is accepted during rst_n.
-     - bench run ``resets`` (rst_n in each cycle of a window read and
-       write)
+     - bench runs ``reset_core`` and ``reset_both`` (rst_n in each cycle
+       around a window read and write)
    * - R7
      - Reset ports used combinationally left -109 ps and -378 ps at the
        port budgets; a stream feedthrough left 122 ps.
@@ -140,8 +140,8 @@ Second review
      - The stall acts only while a frame runs, and window accesses do not
        pass through it. The sequencer reaches idle with the output FIFO
        almost full.
-     - bench run ``resets``: window write and read-back with the output
-       held not ready after a frame
+     - by design only so far: no bench run yet holds the output FIFO at
+       exactly the almost-full mark when a frame ends; listed as open
    * - S2
      - Window reads had no rule; a read during a stalled frame replaced the
        SRAM's held read data and corrupted the frame.
@@ -156,7 +156,8 @@ Second review
      - serious
      - ENROLL_VALID is copied with the scales at frame start and the frame
        uses only the copy.
-     - bench run ``resets`` (cfg_rst_n in mid-frame, bit-exact)
+     - bench run ``registers`` (scales and ENROLL_VALID written during a
+       frame) and ``reset_cfg`` (cfg_rst_n in mid-frame, bit-exact)
    * - S4
      - cfg_rst_n during a window write cleared the staging row while the
        core was still writing it, storing a damaged row.
@@ -165,5 +166,5 @@ Second review
        the row ends wholly old or wholly new; the response is dropped and
        the 4-phase handshake keeps a late completion from answering a later
        access.
-     - bench run ``resets`` (cfg_rst_n in each cycle of a window write,
-       row read back)
+     - bench runs ``reset_cfg`` and ``reset_both`` (cfg_rst_n in each cycle
+       around a window write, row read back)
