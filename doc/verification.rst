@@ -81,9 +81,8 @@ it is taken.
 Not covered yet
 ---------------
 
-- The stall run with seed 3 fails its own check that the engine was stalled
-  at least once: its random output holds never last 5,000 cycles with three
-  frames queued. No output beat differs. A forced long hold is needed.
+- The runs take 43 s together, over the 40 s that keeps gate-level
+  simulation and mutants quick.
 - No run holds the output FIFO at exactly the almost-full mark as a frame
   ends, with the engine then disabled and the window used (plan review S1).
 - Coverage, mutants and the gate-level runs have not been made on the whole

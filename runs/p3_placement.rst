@@ -47,4 +47,15 @@ Stage times on 8 threads: synthesis 171 s, floorplan 11 s, taps 9 s, power
 grid 9 s, scan swap 14 s, global placement 104 s, scan stitching 17 s,
 repair and detailed placement 167 s.
 
-Not checked in this run: hold, the clock tree, routing, IR drop.
+Run p4 repeats ``make place`` on the RTL of commit 0089544 with its
+requantizer fix, which the bench needed (an undefined Booth digit). It gives
+80,825 cells at synthesis, a core of 279.018 x 185.760 um in a die of
+281.178 x 187.920 um, and:
+
+.. code-block:: text
+
+   place: 85354 cells, 13623 um2 of cells, utilization 53.8%, WNS -30.8 ps, TNS -76 ps
+   Startpoint: softmax.reciprocal[11]$_DFF_P_ | Endpoint: softmax.product_high[24]$_DFF_P_ | -30.82
+   Startpoint: sequencer.prob_index[5]$_DFF_P_ | Endpoint: softmax.read_even[3]$_DFF_P_ | -5.34
+
+Not checked in these runs: hold, the clock tree, routing, IR drop.

@@ -59,3 +59,13 @@ routing, which no run has reached yet.
      -
      - 13,614
      - `Placed timing closed to the plan's margin <p3_placement.rst>`_
+   * - p4
+     - detailed placement
+     - 85,354
+     - -30.8
+     - -0.076
+     -
+     -
+     -
+     - 13,623
+     - `Placed timing closed to the plan's margin <p3_placement.rst>`_

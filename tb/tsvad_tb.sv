@@ -797,68 +797,10 @@ module tsvad_tb;
   // set-up
   logic [31:0] irq_enable_setting = 32'h0;
 
-  // Loads the memories as a stream of writes, each address and data presented as soon as
-  // the previous pair is taken, so the port can overlap a write with the last response.
   task automatic load_memories();
-    logic [15:0] addresses [$];
-    logic [31:0] values [$];
-    logic [127:0] row_data;
-    int  taken;
-    int  answered;
-    int  waited;
-    bit  request_fire;
-    bit  response_fire;
-    logic [1:0] response;
-
     for (int memory = 0; memory < 10; memory++)
-      for (int row = 0; row < (memory < 6 ? 256 : 64); row++) begin
-        row_data = memory_image[memory*256 + row];
-        for (int k = 0; k < 4; k++)
-          if (!staged_known || staged_row[32*k +: 32] !== row_data[32*k +: 32]) begin
-            addresses.push_back(WIN_DATA_0 + 16'(4*k));
-            values.push_back(row_data[32*k +: 32]);
-          end
-        staged_row = row_data;
-        staged_known = 1'b1;
-        addresses.push_back(WIN_CMD);
-        values.push_back(window_command(memory, row, 1));
-      end
-
-    taken = 0;
-    answered = 0;
-    waited = 0;
-    while (answered < addresses.size()) begin
-      if (taken < addresses.size() && !s_axil_awvalid && axil_delay() == 0) begin
-        s_axil_awvalid = 1'b1;
-        s_axil_awaddr = addresses[taken];
-        s_axil_wvalid = 1'b1;
-        s_axil_wdata = values[taken];
-        s_axil_wstrb = 4'hF;
-      end
-      s_axil_bready = axil_ready();
-      request_fire = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
-      response_fire = s_axil_bvalid && s_axil_bready;
-      response = s_axil_bresp;
-      cfg_tick();
-      if (request_fire) begin
-        taken++;
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
-      end
-      if (response_fire) begin
-        if (response !== OKAY)
-          fail($sformatf("load write %0d to 0x%04h answered %0d", answered, addresses[answered], response));
-        answered++;
-        waited = 0;
-      end
-      if (++waited > AXIL_TIMEOUT) begin
-        fail($sformatf("load stuck at write %0d of %0d", answered, addresses.size()));
-        break;
-      end
-    end
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
+      for (int row = 0; row < (memory < 6 ? 256 : 64); row++)
+        window_write(memory, row, memory_image[memory*256 + row]);
   endtask
 
   task automatic program_registers();
