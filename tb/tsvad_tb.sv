@@ -945,11 +945,15 @@ module tsvad_tb;
   int hold_backlog = 0;
   int stall_episodes = 0;
 
+  // The backlog is taken at the end of the hold: the forced hold at the start
+  // of the run begins before any frame has arrived. Three frames are 51 beats,
+  // more than the output FIFO holds, so the engine must have stalled.
   always @(negedge core_clk) begin
-    if (ready_low_cycles == 1)
+    if (ready_low_cycles == 5000) begin
       hold_backlog = frames_in - output_index / OUT_BEATS;
-    if (ready_low_cycles == 5000 && hold_backlog >= 3)
-      stall_episodes++;
+      if (hold_backlog >= 3)
+        stall_episodes++;
+    end
   end
 
   always @(posedge core_clk)
