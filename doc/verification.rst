@@ -84,8 +84,12 @@ Not covered yet
 
 - No run holds the output FIFO at exactly the almost-full mark as a frame
   ends, with the engine then disabled and the window used (plan review S1).
-- Coverage, mutants and the gate-level runs have not been made on the whole
-  design.
+- Mutants: the bench catches all 30 drawn over the modules and 16 of 20 in
+  control logic. The survivors are a lost reset in a softmax slot's
+  clock-gate enable, the window flag of an SRAM wrapper held high through
+  rst_n, a pair's write request stuck on, and the softmax request-activity
+  enable stuck on. Each needs a test that shows it.
+- Coverage and the gate-level runs have not been made on the whole design.
 
 Own checks
 ----------
