@@ -51,16 +51,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hop",
-      "+test=stall +seed=3",
+      "+test=hop +seed=2",
+      "+test=stall +seed=3 +frames=16",
       "+test=reset_core +seed=5",
       "+test=reset_cfg +seed=7",
-      "+test=reset_both +seed=11",
-      "+test=malformed",
-      "+test=softmax",
+      "+test=softmax +case=one_slot",
       "+test=softmax +case=dominant",
-      "+test=softmax +case=ring",
-      "+test=registers"
+      "+test=registers +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,8 +46,8 @@ First review
      - serious
      - p saturates at 0xFFFF; the sigmoid tops out at 32,767 and tanh at
        +-32,766; exponents keep a 17th bit.
-     - bench runs ``softmax`` with the cases one_slot, dominant and ring
-       (all 128 scores equal)
+     - bench runs ``softmax`` (cases one_slot and dominant) and ``workload``
+       (ring case, all 128 scores equal)
    * - R4
      - Synchronous resets could not reach registers behind closed clock
        gates; rst_n during a stall left the stall copies at 1 and the old
@@ -55,23 +55,24 @@ First review
      - serious
      - Each domain's registered reset opens every clock gate of the domain;
        the stall copies are held at 0 during rst_n.
-     - bench runs ``reset_core`` and ``reset_both`` (rst_n during a stall
-       and at random points); the four-state reset simulation
+     - bench run ``reset_core`` (rst_n alone and with cfg_rst_n, during a
+       stall and at random points); the four-state reset simulation
    * - R5
      - Framing by beat count shifted every later frame after a cut or
        malformed frame, with no error.
      - serious
      - Frames are delimited by tlast; a frame whose tlast is not on its
        eighth beat is dropped whole with an error bit and the interrupt.
-     - bench runs ``malformed`` and ``reset_core``
+     - bench runs ``hop`` (malformed frames of 7, 9 and other lengths) and
+       ``reset_core``
    * - R6
      - rst_n during a window access lost a write behind an OKAY, or left a
        read without a response.
      - serious
      - An access in flight at rst_n is answered SLVERR and leaves the row
        wholly old or wholly new; none is accepted during rst_n.
-     - bench runs ``reset_core`` and ``reset_both`` (rst_n in each cycle
-       around a window read and write)
+     - bench run ``reset_core`` (rst_n in each cycle around a window read
+       and write)
    * - R7
      - Reset ports used combinationally left -109 ps and -378 ps at the
        port budgets; a stream feedthrough left 122 ps.
@@ -140,8 +141,8 @@ Second review
      - The stall acts only while a frame runs, and window accesses do not
        pass through it. The sequencer reaches idle with the output FIFO
        almost full.
-     - by design only so far: no bench run yet holds the output FIFO at
-       exactly the almost-full mark when a frame ends; listed as open
+     - bench run ``registers``: the output FIFO reaches its almost-full mark
+       as a frame ends, and the engine still goes idle and serves the window
    * - S2
      - Window reads had no rule; a read during a stalled frame replaced the
        SRAM's held read data and corrupted the frame.
@@ -166,5 +167,5 @@ Second review
        the row ends wholly old or wholly new; the response is dropped and
        the 4-phase handshake keeps a late completion from answering a later
        access.
-     - bench runs ``reset_cfg`` and ``reset_both`` (cfg_rst_n in each cycle
+     - bench runs ``reset_cfg`` and ``reset_core`` (cfg_rst_n in each cycle
        around a window write, row read back)

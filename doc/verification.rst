@@ -10,86 +10,269 @@ with floating point and checks that the committed cases equal what the
 generator writes.
 
 The top-level testbench (``tb/tsvad_tb.sv``) was written from the
-specification and the interface, without the RTL. It drives the block as the
-SoC and its software would: it loads every SRAM row through the memory
-window, writes the registers, streams frames and compares every output beat
-with the case. It never looks inside the design. The lane assertions in the
-RTL show every lane register held while its stall copy is high, so a run
-with stalls also checks the freeze.
+specification and *Challis-TSVAD interface* alone, without the RTL or the
+model's source. It drives the block as the SoC and its software would, and
+never looks inside the design. The lane assertions in the RTL show every lane
+register held while its stall copy is high, so every run that stalls the
+engine also checks the freeze.
+
+How the bench works
+-------------------
+
+``core_clk`` runs at ``+period_ns`` (sign-off adds 0.909). The bench drives
+``cfg_clk_en`` high in every second ``core_clk`` cycle, as the SoC clock
+controller does, and builds its own copy of ``cfg_clk`` from it with a latch
+and an AND, like the block's clock gate. Every input changes on the falling
+edge of ``core_clk`` and every output is sampled on the rising edge, so no
+check depends on the order of events inside a time step. ``scan_en`` and
+``scan_in`` stay low.
+
+Each run resets both domains at their minimum lengths (8 ``core_clk`` and 4
+``cfg_clk`` cycles), then loads the memories through the window as a driver
+would: every row of MEM 0 to 5, and the key and value rows of the enrollment
+slots that the case marks valid. Rows of slots that are not valid are left
+as they are, so the engine must ignore what they hold. The registers are
+written next and ENABLE last.
+
+The AXI4-Lite master has one process for writes and one for reads. Requests
+queue up in order, and the next address and data are presented while a
+response is awaited. The input stream is a queue of beats, and the output
+stream is compared beat by beat with the case, ``tlast`` included.
+
+These checks run throughout every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - ``cfg_clk_en``
+     - It alternates in every cycle (an assertion, since timing is only
+       signed off for that pattern).
+   * - Output stream
+     - Every beat equals the case. A beat is never withdrawn or changed
+       before it is taken, except at ``rst_n``.
+   * - Streams during ``rst_n``
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle after
+       the first edge that samples ``rst_n`` low until the edge that samples
+       it high.
+   * - AXI4-Lite during ``cfg_rst_n``
+     - No address or data is accepted at any edge while the registered
+       ``cfg_rst_n`` is applied. No response is held from the next cycle on,
+       and ``irq`` is low.
+   * - AXI4-Lite handshakes
+     - Write address and data are accepted at the same edge. A response
+       comes only for an accepted request and stays unchanged until taken.
+   * - Known outputs
+     - The control outputs, ``scan_out`` and every valid beat are not X
+       after reset. Verilator is two-state, so the four-state reset
+       simulation in Icarus is what shows X.
+   * - Watchdog
+     - A run fails past its cycle limit, a request not accepted or answered
+       within 4,000 ``cfg_clk`` cycles, or a frame not out in time.
 
 Runs
 ----
 
-Each run is one entry of ``plusargs`` in ``design.json`` and ends with
-``BENCH PASS`` only if all its checks passed. Together the eleven runs take
-about 37 s of simulation in the sign-off build.
+Each run is one entry of ``plusargs`` in ``design.json``:
+
+.. code-block:: text
+
+   +test=workload
+   +test=hop +seed=2
+   +test=stall +seed=3 +frames=16
+   +test=reset_core +seed=5
+   +test=reset_cfg +seed=7
+   +test=softmax +case=one_slot
+   +test=softmax +case=dominant
+   +test=registers +seed=17
+
+``+case`` picks the case in ``tests/cases/`` (ring for ``workload``,
+workload for the others) and ``+frames`` runs only the first frames of it.
+The parts can also be run alone as ``+test=malformed`` and
+``+test=reset_both``.
+A run prints ``BENCH PASS`` last only if all its checks passed, and
+``BENCH FAIL`` with the time, the cycle and the expected and actual values
+otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 20 55 25
 
    * - Run
      - What it checks
      - Covers
    * - ``workload``
-     - 24 frames with input always valid and output always ready, bit-exact;
-       prints ``FIGURE frame_cycles``, the largest gap between the last
-       output beats of consecutive frames, and fails above 1,600
-     - throughput, function
+     - Case ring, 100 frames with the input always valid and the output
+       always ready, bit-exact. All 128 slots are valid with equal scores,
+       and the ring of recent frames fills and wraps. Prints
+       ``FIGURE frame_cycles``, the largest gap between the last output
+       beats of consecutive frames, and fails above 1,600. Ends with
+       FRAME_COUNT, RING_FILL = 96, FRAME_DONE and ``irq``.
+     - throughput; R2, R3, R9
    * - ``hop``
-     - single frames with idle gaps of 50 to 600 cycles (a real 10 ms hop is
-       too long to simulate); each frame's last output beat within 1,600
-       cycles of its last input beat; STATUS between frames
-     - plan review R1
+     - Twelve single frames with idle gaps of 50 to 600 cycles. A real hop
+       of 10 ms is far too long to simulate, and a few hundred cycles
+       already let the engine go idle. Each frame's last output beat must
+       leave within 1,600 cycles of its last input beat; prints
+       ``FIGURE frame_latency``. STATUS and RING_FILL between frames.
+       Then, after ``rst_n``, malformed frames of 7, 9, 1, 15, 16, 21 and 4
+       beats between good ones, one at a time and then back to back with a
+       backlog and with gaps on both streams: each is dropped, sets
+       FRAME_DROPPED and ``irq`` and counts in FRAME_COUNT, and the good
+       frames stay bit-exact.
+     - R1, R5
    * - ``stall``
-     - random gaps on the input, random output holds, random delays on every
-       AXI4-Lite channel, register traffic alongside; bit-exact; fails unless
-       the engine was stalled at least once
+     - Random gaps on the input, random delays on every AXI4-Lite channel
+       (valid and ready), and an output that alternates long holds, a
+       trickle near the almost-full mark and bursts. Register reads and
+       writes run alongside the frames. Bit-exact; fails unless a hold left
+       a backlog of three frames, which the output FIFO cannot hold without
+       stalling the engine.
      - stall and freeze
    * - ``reset_core``
-     - rst_n at the minimum length at random points of the traffic, during a
-       stall, in each cycle around a window read and write, and an access in
-       the first cycle after it ends
-     - R4, R5, R6
+     - ``rst_n`` alone, then both resets together, each at its minimum
+       length: at random points of the traffic (frame position, FIFO levels,
+       output holds, both ``cfg_clk`` phases), during a stall, in each cycle
+       around a window write and a window read, around a register write and
+       read, and in each cycle around a frame's last output beat. After each
+       reset the case starts again from frame 0, the first beat waits at the
+       port, FRAME_COUNT and RING_FILL are 0 and the registers are kept (or
+       at their reset values when ``cfg_rst_n`` was applied too). A long
+       ``rst_n`` shows CORE_RESET and refuses a window write.
+     - R4, R5, R6, S4
    * - ``reset_cfg``
-     - cfg_rst_n alone at random points, around a frame start in both
-       cfg_clk phases, and around window accesses; the frame in flight
-       finishes bit-exact
+     - ``cfg_rst_n`` alone at random points with register traffic in flight,
+       during a stall, in each cycle around a frame start for both
+       ``cfg_clk`` phases, around window and register accesses. Every
+       register returns to its reset value, the frame in flight finishes
+       bit-exact with its copied scales, no other frame starts until ENABLE
+       is set again, and FRAME_DONE still works afterwards.
      - S3, S4
-   * - ``reset_both``
-     - both resets together, as above
-     - R4, R6, S4
-   * - ``malformed``
-     - frames of 7, 9 and other lengths between good frames: dropped,
-       FRAME_DROPPED and irq, drop count, later frames bit-exact
-     - R5
-   * - ``softmax`` (cases one_slot, dominant, ring)
-     - one valid slot, one score dominant by more than 17 powers of two, and
-       all 128 slots valid with equal scores
+   * - ``softmax`` (case one_slot)
+     - No enrollment slot valid, so the first frame after ``rst_n`` has a
+       single valid slot and p = 65,532, the largest the Newton step gives.
+       Bit-exact.
+     - R3
+   * - ``softmax`` (case dominant)
+     - One slot's score far above all others. Bit-exact.
      - R3
    * - ``registers``
-     - reset values, read and write of every register, byte strobes, RW1C,
-       SLVERR for unlisted offsets and for window accesses while enabled or
-       busy, window read-back, MEM above 9, the interrupt, FRAME_COUNT and
-       STATUS, scales and ENROLL_VALID written during a frame, a read and a
-       write accepted at one edge
-     - S2, S3
+     - Reset values, read and write of every register, byte strobes, RW1C,
+       ``addr[1:0]`` ignored, SLVERR and a read of 0 for unlisted offsets,
+       writes to read-only registers, window read-back of rows, WIN_CMD with
+       low strobes, MEM above 9, WIN_CMD while enabled and while busy, a
+       write and a read of one register accepted at one edge, each channel
+       completing while the other's response is held, FRAME_READY, BUSY and
+       IDLE, the interrupt with IRQ_ENABLE, FRAME_COUNT, ENABLE cleared
+       during a frame, scales and ENROLL_VALID written during a frame, the
+       output FIFO reaching its almost-full mark as a frame ends, and
+       FRAME_DONE cleared in each cycle around its event.
+     - S1, S2, S3
 
-Every run also checks that ``cfg_clk_en`` alternates, that the control
-outputs are known after reset, and that no stream beat is withdrawn before
-it is taken.
+Together the eight runs take 22 s to 30 s in the sign-off build, depending
+on the load of the machine. Each run
+spends about 75 us of simulated time loading the memories, since every
+AXI4-Lite write takes four ``cfg_clk`` cycles and a row takes five writes.
+The load is most of the time of the short runs, so related checks share a
+run.
 
-Not covered yet
----------------
+Where requests meet
+-------------------
 
-- No run holds the output FIFO at exactly the almost-full mark as a frame
-  ends, with the engine then disabled and the window used (plan review S1).
-- Mutants: the bench catches all 30 drawn over the modules and 16 of 20 in
-  control logic. The survivors are a lost reset in a softmax slot's
-  clock-gate enable, the window flag of an SRAM wrapper held high through
-  rst_n, a pair's write request stuck on, and the softmax request-activity
-  enable stuck on. Each needs a test that shows it.
-- Coverage and the gate-level runs have not been made on the whole design.
+Every row of the table "Where requests meet" in *Challis-TSVAD interface* has
+a check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25
+
+   * - Case
+     - Run
+   * - Write and read of one register accepted in one cycle
+     - ``registers``
+   * - Write and read channels independent, address and data together
+     - ``registers``, every run
+   * - WIN_CMD while enabled, busy or in ``rst_n``
+     - ``registers``, ``reset_core``
+   * - CTRL.ENABLE cleared during a frame
+     - ``registers``
+   * - SCALE or ENROLL_VALID written during a frame
+     - ``registers``
+   * - Output FIFO almost full while a frame runs
+     - ``stall``, ``registers``
+   * - Output FIFO almost full while the engine is idle
+     - ``registers``
+   * - IRQ_STATUS bit cleared in the cycle its event occurs
+     - ``registers``
+   * - ``rst_n`` asserted, during a window access
+     - ``reset_core``
+   * - ``cfg_rst_n`` asserted, during a window write
+     - ``reset_cfg``, ``reset_core``
+   * - Both resets together
+     - ``reset_core``
+   * - First access after a reset ends
+     - ``reset_core``, ``reset_cfg``
+
+Where the interface leaves a choice to the design, the bench accepts either
+outcome and checks only what must hold:
+
+- A window access whose request is taken within 4 ``core_clk`` edges of the
+  first edge that samples ``rst_n`` low may see the reset or not, since the
+  block captures the pin in a register and the control port moves on
+  ``cfg_clk`` edges. Taken later and before the reset ends, it must get
+  SLVERR and change nothing. A response formed 4 edges or more into the
+  reset must be SLVERR. A write answered SLVERR leaves its row wholly old or
+  wholly new, and a read answered SLVERR leaves WIN_DATA as it was.
+- A request taken after the edge that samples the reset high must be
+  handled normally: OKAY and the right data.
+- When fewer than 20 beats are waiting as a frame produces its output, the
+  output FIFO must let the frame end. With more, the frame may stall on its
+  last beats; the window must then refuse access until it ends.
+- Once a frame's last beat has left the block, a following ``rst_n`` must
+  not lose its FRAME_DONE.
+
+Results and open points
+-----------------------
+
+With the current RTL every run passes in the sign-off build, and the
+sign-off gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - ``frame_cycles``
+     - 1,458
+     - 1,600
+   * - ``frame_latency`` (run ``hop``)
+     - 1,513
+     - 1,600
+   * - line coverage
+     - 99.2%
+     - 90%
+   * - branch coverage
+     - 98.1%
+     - 90%
+   * - mutants over all modules
+     - 30 of 30 (2 more proved equivalent)
+     - 26 of 30
+   * - mutants in control logic
+     - 16 of 20
+     - 14 of 20
+
+The four control mutants that survive are a lost reset in a softmax slot's
+clock-gate enable, the window flag of an SRAM wrapper held through
+``rst_n``, the key pair's engine write request stuck on, and the softmax
+request-activity enable stuck on. None of them changes an output in any
+run. Each touches only a clock-gate or SRAM enable, or the reset of one, so
+they may be equivalent at the ports, but they stay listed as survivors until
+a test shows them or a proof removes them.
+
+The gate-level runs have not been made yet.
 
 Own checks
 ----------

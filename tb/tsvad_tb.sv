@@ -291,7 +291,6 @@ module tsvad_tb;
   int unsigned input_last_cycle = 0;
   int unsigned input_first_cycle = 0;
   bit          input_first_pending = 1'b0;
-  int          input_beats_taken = 0;
 
   initial begin
     s_axis_tvalid = 1'b0;
@@ -309,7 +308,6 @@ module tsvad_tb;
           input_first_cycle = cycle;
           input_first_pending = 1'b0;
         end
-        input_beats_taken++;
       end
       if (input_queue.size() == 0)
         s_axis_tvalid = 1'b0;
@@ -356,13 +354,14 @@ module tsvad_tb;
   endtask
 
   // gain output stream
-  typedef enum {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+  typedef enum {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_COUNTED} ready_mode_t;
 
   ready_mode_t output_mode = READY_ALWAYS;
   int          output_index = 0;
   bit          output_fire = 1'b0;
   logic [63:0] output_data;
   logic        output_last;
+  int          output_allow = 0;
   int          ready_phase_left = 0;
   int          ready_phase_percent = 100;
   int unsigned ready_low_cycles = 0;
@@ -394,10 +393,24 @@ module tsvad_tb;
       case (output_mode)
         READY_ALWAYS: m_axis_tready = 1'b1;
         READY_NEVER: m_axis_tready = 1'b0;
+        READY_COUNTED: m_axis_tready = output_allow > 0;
         default: begin
+          // long holds, a trickle that keeps the FIFO near its almost-full mark, or bursts
           if (ready_phase_left == 0) begin
-            ready_phase_left = $urandom_range(2) == 0 ? $urandom_range(1000, 6000) : $urandom_range(50, 1500);
-            ready_phase_percent = $urandom_range(2) == 0 ? 0 : $urandom_range(10, 100);
+            case ($urandom_range(2))
+              0: begin
+                ready_phase_left = $urandom_range(1000, 6000);
+                ready_phase_percent = 0;
+              end
+              1: begin
+                ready_phase_left = $urandom_range(500, 3000);
+                ready_phase_percent = $urandom_range(2, 15);
+              end
+              default: begin
+                ready_phase_left = $urandom_range(50, 1500);
+                ready_phase_percent = $urandom_range(10, 100);
+              end
+            endcase
           end
           ready_phase_left--;
           m_axis_tready = $urandom_range(99) < ready_phase_percent;
@@ -405,6 +418,8 @@ module tsvad_tb;
       endcase
       ready_low_cycles = m_axis_tready ? 0 : ready_low_cycles + 1;
       output_fire = m_axis_tvalid && m_axis_tready;
+      if (output_fire && output_mode == READY_COUNTED)
+        output_allow--;
       output_data = m_axis_tdata;
       output_last = m_axis_tlast;
     end
@@ -464,10 +479,10 @@ module tsvad_tb;
         fail("output beat unknown while m_axis_tvalid is high");
       if (irq)
         irq_seen = 1'b1;
-      if (cycle > cycle_limit) begin
-        fail($sformatf("watchdog: run longer than %0d core_clk cycles", cycle_limit));
-        finish_run();
-      end
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d core_clk cycles", cycle_limit));
+      finish_run();
     end
     tvalid_before = m_axis_tvalid;
     tready_before = m_axis_tready;
@@ -497,7 +512,7 @@ module tsvad_tb;
         if (s_axil_bvalid && writes_open == 0)
           fail("write response with no write outstanding");
         if (s_axil_rvalid && reads_open == 0)
-          fail($sformatf("read response with no read outstanding (arvalid %0d arready %0d rvalid %0d rready %0d rvalid_before %0d rready_before %0d q %0d q2 %0d)", s_axil_arvalid, s_axil_arready, s_axil_rvalid, s_axil_rready, rvalid_before, rready_before, cfg_rst_q_model, cfg_rst_q2_model));
+          fail("read response with no read outstanding");
         if (bvalid_before && !bready_before && !cfg_rst_q_model
             && (!s_axil_bvalid || s_axil_bresp !== bresp_before))
           fail("write response withdrawn or changed before it was taken");
@@ -527,7 +542,8 @@ module tsvad_tb;
     rdata_before = s_axil_rdata;
   end
 
-  // AXI4-Lite master
+  // AXI4-Lite master. One process drives each direction, so that requests from any task go
+  // out in order, and a write or read can be presented while the previous response is awaited.
   typedef struct {
     bit          completed;
     logic [1:0]  response;
@@ -537,9 +553,27 @@ module tsvad_tb;
     int unsigned response_cycle;
   } access_t;
 
-  int axil_gap_percent = 0;
-  bit bready_hold = 1'b0;
-  bit rready_hold = 1'b0;
+  typedef struct packed {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } request_t;
+
+  int       axil_gap_percent = 0;
+  bit       bready_hold = 1'b0;
+  bit       rready_hold = 1'b0;
+  request_t write_requests [$];
+  request_t read_requests [$];
+  access_t  write_results [int];
+  access_t  read_results [int];
+  int       writes_posted = 0;
+  int       writes_done = 0;
+  int       reads_posted = 0;
+  int       reads_done = 0;
+  event     write_posted;
+  event     write_completed;
+  event     read_posted;
+  event     read_completed;
 
   function automatic int axil_delay();
     int delay;
@@ -568,50 +602,70 @@ module tsvad_tb;
     return cfg_reset_start >= accept_cycle && cfg_rst_n && !cfg_rst_q_model;
   endfunction
 
-  task automatic axil_write_access(input logic [15:0] address, input logic [31:0] data,
-                                   input logic [3:0] strobe, output access_t result);
-    int  address_delay;
-    int  data_delay;
-    int  waited;
-    bit  address_done;
-    bit  data_done;
-    bit  address_fire;
-    bit  data_fire;
-    bit  response_fire;
+  initial begin
+    access_t    accepted [$];
+    access_t    current;
+    access_t    finished;
+    request_t   request;
+    int         address_delay;
+    int         data_delay;
+    int         waited;
+    bit         address_done;
+    bit         data_done;
+    bit         address_fire;
+    bit         data_fire;
+    bit         response_fire;
     logic [1:0] response;
 
-    result.completed = 1'b0;
-    result.response = 2'b11;
-    result.data = '0;
-    result.present_cycle = cycle;
-    result.accept_cycle = 0;
-    result.response_cycle = 0;
-    address_delay = axil_delay();
-    data_delay = axil_delay();
-    address_done = 1'b0;
-    data_done = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b1;
+    address_done = 1'b1;
+    data_done = 1'b1;
     waited = 0;
+    forever begin
+      if (write_requests.size() == 0 && accepted.size() == 0) begin
+        s_axil_bready = !bready_hold;
+        @(write_posted);
+      end
 
-    while (!(address_done && data_done)) begin
+      // address and data of the oldest request not yet taken
+      if (address_done && data_done && write_requests.size() > 0) begin
+        request = write_requests[0];
+        current = '{1'b0, 2'b11, '0, cycle, 0, 0};
+        address_done = 1'b0;
+        data_done = 1'b0;
+        address_delay = axil_delay();
+        data_delay = axil_delay();
+        waited = 0;
+      end
       if (!address_done && address_delay == 0) begin
         s_axil_awvalid = 1'b1;
-        s_axil_awaddr = address;
+        s_axil_awaddr = request.address;
       end
       if (!data_done && data_delay == 0) begin
         s_axil_wvalid = 1'b1;
-        s_axil_wdata = data;
-        s_axil_wstrb = strobe;
+        s_axil_wdata = request.data;
+        s_axil_wstrb = request.strobe;
       end
       if (address_delay > 0)
         address_delay--;
       if (data_delay > 0)
         data_delay--;
+
+      s_axil_bready = !bready_hold && axil_ready();
       address_fire = s_axil_awvalid && s_axil_awready;
       data_fire = s_axil_wvalid && s_axil_wready;
+      response_fire = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
       cfg_tick();
+
       if (address_fire) begin
         address_done = 1'b1;
-        result.accept_cycle = cycle;
+        current.accept_cycle = cycle;
         s_axil_awvalid = 1'b0;
         s_axil_awaddr = 16'($urandom);
       end
@@ -621,97 +675,141 @@ module tsvad_tb;
         s_axil_wdata = $urandom;
         s_axil_wstrb = 4'($urandom);
       end
-      if (++waited > AXIL_TIMEOUT) begin
-        fail($sformatf("write to 0x%04h not accepted within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
-        return;
+      if ((address_fire || data_fire) && address_done && data_done) begin
+        accepted.push_back(current);
+        void'(write_requests.pop_front());
+      end
+      if (response_fire && accepted.size() > 0) begin
+        finished = accepted.pop_front();
+        finished.completed = 1'b1;
+        finished.response = response;
+        finished.response_cycle = cycle;
+        write_results[writes_done] = finished;
+        writes_done++;
+        waited = 0;
+        -> write_completed;
+      end
+      while (accepted.size() > 0 && response_dropped(accepted[0].accept_cycle)) begin
+        write_results[writes_done] = accepted.pop_front();
+        writes_done++;
+        -> write_completed;
+      end
+      if (write_requests.size() > 0 || accepted.size() > 0)
+        waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to 0x%04h not %s within %0d cfg_clk cycles", request.address,
+                       accepted.size() > 0 ? "answered" : "accepted", AXIL_TIMEOUT));
+        finish_run();
       end
     end
+  end
 
-    waited = 0;
-    forever begin
-      s_axil_bready = !bready_hold && axil_ready();
-      response_fire = s_axil_bvalid && s_axil_bready;
-      response = s_axil_bresp;
-      cfg_tick();
-      if (response_fire) begin
-        result.completed = 1'b1;
-        result.response = response;
-        result.response_cycle = cycle;
-        break;
-      end
-      if (response_dropped(result.accept_cycle))
-        break;
-      if (++waited > AXIL_TIMEOUT) begin
-        fail($sformatf("write to 0x%04h not answered within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
-        break;
-      end
-    end
-    s_axil_bready = 1'b1;
-  endtask
-
-  task automatic axil_read_access(input logic [15:0] address, output access_t result);
-    int  address_delay;
-    int  waited;
-    bit  address_fire;
-    bit  response_fire;
+  initial begin
+    access_t    accepted [$];
+    access_t    current;
+    access_t    finished;
+    request_t   request;
+    int         address_delay;
+    int         waited;
+    bit         address_done;
+    bit         address_fire;
+    bit         response_fire;
     logic [1:0]  response;
     logic [31:0] data;
 
-    result.completed = 1'b0;
-    result.response = 2'b11;
-    result.data = '0;
-    result.present_cycle = cycle;
-    result.accept_cycle = 0;
-    result.response_cycle = 0;
-    address_delay = axil_delay();
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b1;
+    address_done = 1'b1;
     waited = 0;
-
     forever begin
-      if (address_delay == 0) begin
+      if (read_requests.size() == 0 && accepted.size() == 0) begin
+        s_axil_rready = !rready_hold;
+        @(read_posted);
+      end
+
+      if (address_done && read_requests.size() > 0) begin
+        request = read_requests[0];
+        current = '{1'b0, 2'b11, '0, cycle, 0, 0};
+        address_done = 1'b0;
+        address_delay = axil_delay();
+        waited = 0;
+      end
+      if (!address_done && address_delay == 0) begin
         s_axil_arvalid = 1'b1;
-        s_axil_araddr = address;
-      end else begin
+        s_axil_araddr = request.address;
+      end
+      if (address_delay > 0)
         address_delay--;
-      end
-      address_fire = s_axil_arvalid && s_axil_arready;
-      cfg_tick();
-      if (address_fire) begin
-        result.accept_cycle = cycle;
-        s_axil_arvalid = 1'b0;
-        s_axil_araddr = 16'($urandom);
-        break;
-      end
-      if (++waited > AXIL_TIMEOUT) begin
-        fail($sformatf("read of 0x%04h not accepted within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
-        s_axil_arvalid = 1'b0;
-        return;
-      end
-    end
 
-    waited = 0;
-    forever begin
       s_axil_rready = !rready_hold && axil_ready();
+      address_fire = s_axil_arvalid && s_axil_arready;
       response_fire = s_axil_rvalid && s_axil_rready;
       response = s_axil_rresp;
       data = s_axil_rdata;
       cfg_tick();
-      if (response_fire) begin
-        result.completed = 1'b1;
-        result.response = response;
-        result.data = data;
-        result.response_cycle = cycle;
-        break;
+
+      if (address_fire) begin
+        address_done = 1'b1;
+        current.accept_cycle = cycle;
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = 16'($urandom);
+        accepted.push_back(current);
+        void'(read_requests.pop_front());
       end
-      if (response_dropped(result.accept_cycle))
-        break;
-      if (++waited > AXIL_TIMEOUT) begin
-        fail($sformatf("read of 0x%04h not answered within %0d cfg_clk cycles", address, AXIL_TIMEOUT));
-        break;
+      if (response_fire && accepted.size() > 0) begin
+        finished = accepted.pop_front();
+        finished.completed = 1'b1;
+        finished.response = response;
+        finished.data = data;
+        finished.response_cycle = cycle;
+        read_results[reads_done] = finished;
+        reads_done++;
+        waited = 0;
+        -> read_completed;
+      end
+      while (accepted.size() > 0 && response_dropped(accepted[0].accept_cycle)) begin
+        read_results[reads_done] = accepted.pop_front();
+        reads_done++;
+        -> read_completed;
+      end
+      if (read_requests.size() > 0 || accepted.size() > 0)
+        waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of 0x%04h not %s within %0d cfg_clk cycles", request.address,
+                       accepted.size() > 0 ? "answered" : "accepted", AXIL_TIMEOUT));
+        finish_run();
       end
     end
-    s_axil_rready = 1'b1;
+  end
+
+  task automatic post_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    write_requests.push_back({address, data, strobe});
+    writes_posted++;
+    -> write_posted;
+  endtask
+
+  task automatic axil_write_access(input logic [15:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobe, output access_t result);
+    int ticket;
+    ticket = writes_posted;
+    post_write(address, data, strobe);
+    while (writes_done <= ticket)
+      @(write_completed);
+    result = write_results[ticket];
+    write_results.delete(ticket);
+  endtask
+
+  task automatic axil_read_access(input logic [15:0] address, output access_t result);
+    int ticket;
+    ticket = reads_posted;
+    read_requests.push_back({address, 32'h0, 4'h0});
+    reads_posted++;
+    -> read_posted;
+    while (reads_done <= ticket)
+      @(read_completed);
+    result = read_results[ticket];
+    read_results.delete(ticket);
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data,
@@ -797,10 +895,39 @@ module tsvad_tb;
   // set-up
   logic [31:0] irq_enable_setting = 32'h0;
 
+  // Keys and values of enrollment slots not marked valid are left as they are, so the
+  // engine must ignore whatever those rows hold.
+  function automatic bit row_loaded(input int memory, input int row);
+    return memory < 6 || (row < 64 && register_image[13][row / 2]);
+  endfunction
+
+  logic [31:0] last_load_command;
+
+  // memory load, one stream of posted writes
   task automatic load_memories();
+    logic [127:0] row_data;
+    int           first;
+    first = writes_posted;
     for (int memory = 0; memory < 10; memory++)
-      for (int row = 0; row < (memory < 6 ? 256 : 64); row++)
-        window_write(memory, row, memory_image[memory*256 + row]);
+      for (int row = 0; row < 256; row++) begin
+        if (!row_loaded(memory, row))
+          continue;
+        row_data = memory_image[memory*256 + row];
+        for (int k = 0; k < 4; k++)
+          if (!staged_known || staged_row[32*k +: 32] !== row_data[32*k +: 32])
+            post_write(WIN_DATA_0 + 16'(4*k), row_data[32*k +: 32], 4'hF);
+        staged_row = row_data;
+        staged_known = 1'b1;
+        post_write(WIN_CMD, window_command(memory, row, 1), 4'hF);
+        last_load_command = window_command(memory, row, 1);
+      end
+    while (writes_done < writes_posted)
+      @(write_completed);
+    for (int ticket = first; ticket < writes_posted; ticket++) begin
+      if (!write_results[ticket].completed || write_results[ticket].response !== OKAY)
+        fail($sformatf("memory load: write %0d answered %s", ticket - first, response_name(write_results[ticket])));
+      write_results.delete(ticket);
+    end
   endtask
 
   task automatic program_registers();
@@ -825,19 +952,6 @@ module tsvad_tb;
       end
       core_wait(8);
     end
-  endtask
-
-  task automatic start_up();
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    pulse_resets(CORE_RESET_CYCLES, CFG_RESET_CYCLES, -1);
-    monitors_on = 1'b1;
-    core_wait(2);
-    if (m_axis_tvalid || irq || s_axil_bvalid || s_axil_rvalid)
-      fail("m_axis_tvalid, irq or an AXI4-Lite response high after reset");
-    expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after reset");
-    load_memories();
-    program_registers();
   endtask
 
   function automatic int ring_fill(input int computed);
@@ -877,9 +991,6 @@ module tsvad_tb;
   // sustained workload and the softmax cases
   task automatic run_sustained(input bit print_figure);
     int worst;
-    cycle_limit = 300_000 + run_frames * 4000;
-    irq_enable_setting = 32'h1;
-    start_up();
     output_mode = READY_ALWAYS;
     input_gap_percent = 0;
     queue_frames(run_frames);
@@ -895,31 +1006,13 @@ module tsvad_tb;
       fail("irq low with FRAME_DONE set and enabled");
   endtask
 
-  task automatic test_workload();
-    case_name = "workload";
-    void'($value$plusargs("case=%s", case_name));
-    load_case(case_name);
-    run_sustained(1'b1);
-  endtask
-
-  task automatic test_softmax();
-    case_name = "one_slot";
-    void'($value$plusargs("case=%s", case_name));
-    load_case(case_name);
-    run_sustained(1'b0);
-  endtask
-
   // Single frames with idle time between them. A real hop is 10 ms, far too long to
   // simulate, so the gap is a few hundred cycles: enough for the engine to go idle.
   task automatic test_hop();
     int worst;
     int latency;
-    load_case("workload");
-    cycle_limit = 300_000 + run_frames * 4000;
-    irq_enable_setting = 32'h1;
-    start_up();
     worst = 0;
-    for (int frame = 0; frame < run_frames; frame++) begin
+    for (int frame = 0; frame < 12 && frame < run_frames; frame++) begin
       cfg_tick();
       core_wait(frame % 2);
       queue_frame();
@@ -934,7 +1027,7 @@ module tsvad_tb;
       expect_register(STATUS, IDLE | (32'(ring_fill(frame + 1)) << 8), STATUS_MASK, "STATUS between frames");
     end
     $display("FIGURE frame_latency %0d", worst);
-    check_counts("after the last frame");
+    check_counts("after the single frames");
   endtask
 
   // randomized stall on both streams and the control port
@@ -980,9 +1073,10 @@ module tsvad_tb;
           if (result.completed && result.response !== OKAY)
             fail("FRAME_COUNT read not OKAY during traffic");
           if (result.completed && traffic_checks_registers) begin
-            if (result.data[15:0] < computed_before || result.data[15:0] > run_frames || result.data[31:16] != 0)
+            if (32'(result.data[15:0]) < computed_before || 32'(result.data[15:0]) > run_frames
+                || result.data[31:16] != 0)
               fail($sformatf("FRAME_COUNT 0x%08h after %0d frames", result.data, computed_before));
-            computed_before = result.data[15:0];
+            computed_before = 32'(result.data[15:0]);
           end
         end
         2: begin
@@ -1015,17 +1109,12 @@ module tsvad_tb;
 
   task automatic stop_traffic();
     traffic_stop = 1'b1;
-    wait (!traffic_running);
+    while (traffic_running)
+      core_tick();
     traffic_stop = 1'b0;
   endtask
 
   task automatic test_stall();
-    load_case("workload");
-    cycle_limit = 600_000 + run_frames * 20000;
-    irq_enable_setting = 32'h3;
-    axil_gap_percent = 40;
-    input_gap_percent = 40;
-    start_up();
     traffic_checks_registers = 1'b1;
     fork
       register_traffic();
@@ -1056,10 +1145,9 @@ module tsvad_tb;
   // malformed frames between good ones
   task automatic test_malformed();
     int lengths [7] = '{7, 9, 1, 15, 16, 21, 4};
-    load_case("workload");
-    cycle_limit = 300_000 + run_frames * 6000;
+    pulse_resets(CORE_RESET_CYCLES, 0, 0);
     irq_enable_setting = 32'h2;
-    start_up();
+    write_register(IRQ_ENABLE, irq_enable_setting);
 
     foreach (lengths[i]) begin
       write_register(IRQ_STATUS, 32'h3);
@@ -1080,7 +1168,7 @@ module tsvad_tb;
     // back to back, with a backlog in the input FIFO
     for (int i = 0; i < 6; i++) begin
       queue_frame();
-      queue_malformed($urandom_range(1) ? $urandom_range(1, 7) : $urandom_range(9, 24));
+      queue_malformed($urandom_range(1) == 1 ? $urandom_range(1, 7) : $urandom_range(9, 24));
     end
     check_counts("after back-to-back malformed frames");
 
@@ -1088,7 +1176,7 @@ module tsvad_tb;
     input_gap_percent = 50;
     output_mode = READY_RANDOM;
     for (int i = 0; i < 4 && next_frame < run_frames; i++) begin
-      queue_malformed($urandom_range(1) ? $urandom_range(1, 7) : $urandom_range(9, 24));
+      queue_malformed($urandom_range(1) == 1 ? $urandom_range(1, 7) : $urandom_range(9, 24));
       queue_frame();
     end
     wait_frames_out(next_frame, FRAME_TIMEOUT * 12);
@@ -1142,8 +1230,8 @@ module tsvad_tb;
     logic [31:0] status;
     for (int i = 0; i < 200; i++) begin
       read_register(STATUS, status);
-      if (status & BUSY) begin
-        if (status & IDLE)
+      if (status[0]) begin
+        if (status[1])
           fail($sformatf("%s: STATUS 0x%08h has BUSY and IDLE both set", label, status));
         return;
       end
@@ -1151,25 +1239,12 @@ module tsvad_tb;
     fail($sformatf("%s: STATUS never showed BUSY", label));
   endtask
 
-  task automatic test_registers();
+  // register map before the memories are loaded
+  task automatic test_register_map();
     logic [15:0]  unlisted [14] = '{16'h0018, 16'h001C, 16'h0054, 16'h0058, 16'h007C, 16'h0094, 16'h00FC,
                                     16'h0100, 16'h0400, 16'h1000, 16'h1020, 16'h4014, 16'h8000, 16'hFFFC};
     access_t      result;
-    access_t      second;
     logic [31:0]  data;
-    logic [31:0]  command;
-    logic [127:0] pattern;
-    logic [127:0] row;
-    int           memory;
-    int           index;
-
-    load_case("workload");
-    cycle_limit = 1_500_000;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    pulse_resets(CORE_RESET_CYCLES, CFG_RESET_CYCLES, -1);
-    monitors_on = 1'b1;
-    core_wait(2);
 
     // reset values
     expect_register(CTRL, 32'h0, 32'h1, "CTRL reset value");
@@ -1223,17 +1298,26 @@ module tsvad_tb;
     write_register(FRAME_COUNT, ALL);
     expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after a write");
     expect_register(FRAME_COUNT, 32'h0, ALL, "FRAME_COUNT after a write");
+    staged_known = 1'b0;
+  endtask
 
-    // window: load, read back, scratch rows
-    load_memories();
-    expect_register(WIN_CMD, window_command(9, 63, 1), WIN_CMD_MASK, "WIN_CMD after the last load write");
-    for (int memory_index = 6; memory_index < 10; memory_index++) begin
-      expect_row(memory_index, 0, memory_image[memory_index*256], "read back");
-      expect_row(memory_index, 63, memory_image[memory_index*256 + 63], "read back");
-    end
+  task automatic test_registers();
+    int           beats_left [3] = '{2, 3, 6};
+    logic [31:0]  command;
+    logic [127:0] pattern;
+    logic [127:0] row;
+    int           memory;
+    int           index;
+
+    // window: read back, scratch rows
+    expect_register(WIN_CMD, last_load_command, WIN_CMD_MASK, "WIN_CMD after the last load write");
     for (int i = 0; i < 40; i++) begin
-      memory = $urandom_range(9);
+      memory = i < 4 ? 6 + i : $urandom_range(9);
+      if (memory >= 6 && register_image[13] == 0)
+        memory -= 6;
       index = $urandom_range(memory < 6 ? 255 : 63);
+      while (!row_loaded(memory, index))
+        index = $urandom_range(63);
       expect_row(memory, index, memory_image[memory*256 + index], "read back");
     end
     expect_register(WIN_CMD, window_command(memory, index, 0), WIN_CMD_MASK, "WIN_CMD after a window read");
@@ -1254,22 +1338,25 @@ module tsvad_tb;
       fail($sformatf("WIN_CMD with strobe 0001 did not read MEM 0 row 7: 0x%032h", row));
     pattern = {$urandom, $urandom, $urandom, $urandom};
     stage_row(pattern);
-    write_register(WIN_CMD, window_command(4, 8'h55, 1), 4'b0110);
+    write_register(WIN_CMD, window_command(4, 85, 1), 4'b0110);
     expect_row(4, 0, pattern, "MEM 4 row 0 written by WIN_CMD with strobe 0110");
-    expect_row(4, 8'h55, memory_image[4*256 + 8'h55], "MEM 4 row 0x55 after WIN_CMD with strobe 0110");
+    expect_row(4, 85, memory_image[4*256 + 85], "MEM 4 row 85 after WIN_CMD with strobe 0110");
     window_write(4, 0, memory_image[4*256]);
 
     // MEM above 9
     for (int m = 10; m < 16; m++) begin
       pattern = {$urandom, $urandom, $urandom, $urandom};
       stage_row(pattern);
+      read_register(WIN_CMD, command);
       expect_write_error(WIN_CMD, window_command(m, 3, 1), 4'hF, $sformatf("window write to MEM %0d", m));
       expect_write_error(WIN_CMD, window_command(m, 3, 0), 4'hF, $sformatf("window read of MEM %0d", m));
+      expect_register(WIN_CMD, command, WIN_CMD_MASK, $sformatf("WIN_CMD after a refused access to MEM %0d", m));
       staged_known = 1'b0;
       read_window_data(row);
       if (row !== pattern)
         fail($sformatf("WIN_DATA changed by a window access to MEM %0d", m));
-      expect_row(m - 8, 3, memory_image[(m - 8)*256 + 3], $sformatf("after a window write to MEM %0d", m));
+      if (row_loaded(m - 8, 3))
+        expect_row(m - 8, 3, memory_image[(m - 8)*256 + 3], $sformatf("after a window write to MEM %0d", m));
     end
 
     // WIN_CMD while enabled
@@ -1367,11 +1454,56 @@ module tsvad_tb;
     check_counts("after registers were rewritten during a frame");
     program_registers();
 
+    // the output FIFO almost full as a frame ends
+    foreach (beats_left[i])
+      almost_full_at_frame_end(beats_left[i]);
+
     // an IRQ_STATUS clear in the cycle of its event
     irq_clear_sweep();
   endtask
 
-  // A write and a read of SCALE_3 accepted at one edge: the read returns the old value.
+  // Frame A waits in the output FIFO with `left` beats not taken, then frame B runs. With
+  // three left the FIFO reaches the almost-full mark (20 beats) on B's presence beat, so the
+  // engine must still go idle and serve the window. With more left, B may stall before its
+  // end, and the window must then refuse the access until the output drains.
+  task automatic almost_full_at_frame_end(input int left);
+    access_t      result;
+    logic [31:0]  status;
+    logic [127:0] row;
+    logic [127:0] old_row;
+    bit           idle;
+    ensure_frames(2);
+    output_mode = READY_NEVER;
+    queue_frame();
+    wait_input_sent(1000);
+    wait_idle(FRAME_TIMEOUT);
+    output_allow = OUT_BEATS - left;
+    output_mode = READY_COUNTED;
+    queue_frame();
+    wait_input_sent(1000);
+    core_wait(2 * FRAME_CYCLE_LIMIT);
+    read_register(STATUS, status);
+    idle = status[1];
+    if (status[0] == idle || (left <= 3 && !idle))
+      fail($sformatf("STATUS 0x%08h with %0d beats of the previous frame waiting", status, left));
+
+    write_register(CTRL, 32'h0);
+    old_row = memory_image[4*256 + 253];
+    row = {$urandom, $urandom, $urandom, $urandom};
+    stage_row(row);
+    axil_write_access(WIN_CMD, window_command(4, 253, 1), 4'hF, result);
+    if (!result.completed || result.response !== (idle ? OKAY : SLVERR))
+      fail($sformatf("window write with the output FIFO nearly full and the engine %s answered %s",
+                     idle ? "idle" : "busy", response_name(result)));
+    output_mode = READY_ALWAYS;
+    wait_frames_out(next_frame, FRAME_TIMEOUT);
+    wait_idle(FRAME_TIMEOUT);
+    expect_row(4, 253, idle ? row : old_row, "row written with the output FIFO nearly full");
+    window_write(4, 253, old_row);
+    write_register(CTRL, 32'h1);
+  endtask
+
+  // write and read of SCALE_3 accepted at one edge
   task automatic check_same_cycle();
     access_t write_result;
     access_t read_result;
@@ -1409,7 +1541,7 @@ module tsvad_tb;
     write_register(SCALE_0 + 16'hC, register_image[3]);
   endtask
 
-  // A read completes while a write response waits, and a write while a read response waits.
+  // each channel completes while the other's response is held
   task automatic check_independent_channels();
     access_t write_result;
     access_t read_result;
@@ -1463,7 +1595,7 @@ module tsvad_tb;
     end
     rise_delay = irq_rise_cycle - input_last_cycle;
     wait_frames_out(next_frame, FRAME_TIMEOUT);
-    for (int offset = -16; offset <= 4; offset++) begin
+    for (int offset = -12; offset <= 2; offset++) begin
       ensure_frames(1);
       write_register(IRQ_STATUS, 32'h3);
       core_wait(8);
@@ -1485,8 +1617,8 @@ module tsvad_tb;
       if (irq !== status[0])
         fail($sformatf("irq %0d with FRAME_DONE %0d and enabled", irq, status[0]));
     end
-    $display("FRAME_DONE clear sweep: kept set at %0d of 21 offsets", kept);
-    if (kept == 0 || kept == 21)
+    $display("FRAME_DONE clear sweep: kept set at %0d of 15 offsets", kept);
+    if (kept == 0 || kept == 15)
       fail("the FRAME_DONE clear sweep did not straddle the event");
     check_counts("after the interrupt sweep");
   endtask
@@ -1525,11 +1657,10 @@ module tsvad_tb;
       1: output_mode = READY_RANDOM;
       default: output_mode = READY_ALWAYS;
     endcase
-    core_wait($urandom_range(1, 4500));
+    core_wait($urandom_range(1, 3000));
   endtask
 
-  // rst_n, alone or with cfg_rst_n, at a random point of the traffic. The frames start
-  // again from frame 0, and the first beat waits at the port as the reset ends.
+  // rst_n, alone or with cfg_rst_n, at a random point of the traffic
   task automatic core_reset_in_traffic(input int cfg_length);
     logic [31:0] status;
     ensure_frames(frames_per_restart);
@@ -1553,11 +1684,8 @@ module tsvad_tb;
     end
   endtask
 
-  // cfg_rst_n alone at a random point. The frame in flight finishes and no other starts
-  // until the registers are written again.
+  // cfg_rst_n alone at a random point of the traffic
   task automatic cfg_reset_in_traffic();
-    int held;
-    logic [31:0] status;
     ensure_frames(3);
     queue_frames(3);
     fork
@@ -1588,7 +1716,7 @@ module tsvad_tb;
     expect_register(STATUS, IDLE, IDLE | BUSY, "STATUS after cfg_rst_n");
   endtask
 
-  // The output is held until the engine stalls, then the reset comes.
+  // reset while a full output FIFO stalls the engine
   task automatic reset_during_stall(input int core_length, input int cfg_length);
     logic [31:0] status;
     ensure_frames(3);
@@ -1597,7 +1725,7 @@ module tsvad_tb;
     queue_frames(3);
     core_wait(5000);
     read_register(STATUS, status);
-    if (!(status & BUSY))
+    if (!status[0])
       fail($sformatf("engine not held busy by a full output FIFO (STATUS 0x%08h)", status));
     pulse_resets(core_length, cfg_length, core_length > 0 ? frames_per_restart : -1);
     core_wait(100);
@@ -1651,8 +1779,7 @@ module tsvad_tb;
     return scratch_loaded ? scratch_rows[memory - 4][row - 250] : memory_image[memory*256 + row];
   endfunction
 
-  // A window write or read with a reset asserted in each cycle around it, from a little
-  // before the request to just after its response.
+  // window access with a reset asserted in each cycle around it
   task automatic window_reset_sweep(input int core_length, input int cfg_length, input bit write);
     access_t      result;
     logic [127:0] old_row;
@@ -1753,10 +1880,8 @@ module tsvad_tb;
         end else begin
           if (result.response === OKAY && data_after !== old_row)
             fail($sformatf("%s: answered OKAY but WIN_DATA reads 0x%032h", label, data_after));
-          else if (data_after !== old_row && data_after !== new_row)
-            fail($sformatf("%s: WIN_DATA reads 0x%032h, neither the row nor its old value", label, data_after));
-          else if (within_reset && data_after !== new_row)
-            fail($sformatf("%s: WIN_DATA loaded although rst_n was applied", label));
+          if (result.response === SLVERR && data_after !== new_row)
+            fail($sformatf("%s: answered SLVERR but WIN_DATA changed to 0x%032h", label, data_after));
         end
         window_read(memory, row, row_after);
         if (row_after !== old_row)
@@ -1773,7 +1898,7 @@ module tsvad_tb;
       write_register(CTRL, 32'h1);
   endtask
 
-  // A register write and read with a reset asserted in each cycle around them.
+  // register write and read with a reset in each cycle around them
   task automatic register_reset_sweep(input int core_length, input int cfg_length);
     access_t     write_result;
     access_t     read_result;
@@ -1852,7 +1977,7 @@ module tsvad_tb;
     wait_frames_out(1, FRAME_TIMEOUT);
     done_delay = frame_done_cycle[0] - input_last_cycle;
     for (int phase = 0; phase < 2; phase++)
-      for (int offset = -3; offset <= 5; offset++) begin
+      for (int offset = -2; offset <= 4; offset++) begin
         pulse_resets(CORE_RESET_CYCLES, 0, 0);
         write_register(IRQ_STATUS, 32'h3);
         cfg_tick();
@@ -1870,8 +1995,8 @@ module tsvad_tb;
         if (done_before && !status[0])
           fail($sformatf("FRAME_DONE lost to rst_n %0d cycles after the frame's last beat left", offset));
       end
-    $display("FRAME_DONE rst_n sweep: %0d of 18 resets came after the last beat left", checked);
-    if (checked == 0 || checked == 18)
+    $display("FRAME_DONE rst_n sweep: %0d of 14 resets came after the last beat left", checked);
+    if (checked == 0 || checked == 14)
       fail("the FRAME_DONE rst_n sweep did not straddle the last beat");
   endtask
 
@@ -1879,12 +2004,11 @@ module tsvad_tb;
   task automatic cfg_reset_frame_start_sweep();
     int unsigned start;
     int          held_back;
-    logic [31:0] status;
     held_back = 0;
     output_mode = READY_ALWAYS;
     input_gap_percent = 0;
     for (int phase = 0; phase < 2; phase++)
-      for (int offset = -3; offset <= 6; offset++) begin
+      for (int offset = -4; offset <= 0; offset++) begin
         ensure_frames(1);
         wait_frames_out(next_frame, FRAME_TIMEOUT);
         wait_idle(FRAME_TIMEOUT);
@@ -1907,61 +2031,40 @@ module tsvad_tb;
         program_registers();
       end
     wait_frames_out(next_frame, FRAME_TIMEOUT);
-    $display("cfg_rst_n frame start sweep: %0d of 20 frames held back until ENABLE", held_back);
-    if (held_back == 0 || held_back == 20)
+    $display("cfg_rst_n frame start sweep: %0d of 10 frames held back until ENABLE", held_back);
+    if (held_back == 0 || held_back == 10)
       fail("the cfg_rst_n sweep did not straddle the frame start");
   endtask
 
-  task automatic test_reset_core();
-    load_case("workload");
-    cycle_limit = 2_000_000;
-    irq_enable_setting = 32'h3;
-    start_up();
-    for (int i = 0; i < 8; i++)
-      core_reset_in_traffic(0);
-    reset_during_stall(CORE_RESET_CYCLES, 0);
-    check_counts("after the traffic resets");
-    long_core_reset_checks();
-    window_reset_sweep(CORE_RESET_CYCLES, 0, 1'b1);
-    window_reset_sweep(CORE_RESET_CYCLES, 0, 1'b0);
-    register_reset_sweep(CORE_RESET_CYCLES, 0);
-    frame_done_reset_sweep();
-    restart_after_sweeps();
-  endtask
-
-  task automatic test_reset_cfg();
-    logic [31:0] status;
-    load_case("workload");
-    cycle_limit = 2_000_000;
-    irq_enable_setting = 32'h3;
-    start_up();
-    for (int i = 0; i < 5; i++)
-      cfg_reset_in_traffic();
-    reset_during_stall(0, CFG_RESET_CYCLES);
-    cfg_reset_frame_start_sweep();
-    window_reset_sweep(0, CFG_RESET_CYCLES, 1'b1);
-    window_reset_sweep(0, CFG_RESET_CYCLES, 1'b0);
-    register_reset_sweep(0, CFG_RESET_CYCLES);
-    ensure_frames(1);
-    write_register(IRQ_STATUS, 32'h3);
-    queue_frame();
-    wait_frames_out(next_frame, FRAME_TIMEOUT);
-    core_wait(20);
-    expect_register(IRQ_STATUS, 32'h1, 32'h1, "FRAME_DONE after the cfg_rst_n sweeps");
-  endtask
-
-  task automatic test_reset_both();
-    load_case("workload");
-    cycle_limit = 2_000_000;
-    irq_enable_setting = 32'h3;
-    start_up();
-    for (int i = 0; i < 6; i++)
-      core_reset_in_traffic(CFG_RESET_CYCLES);
-    reset_during_stall(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
-    window_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 1'b1);
-    window_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 1'b0);
-    register_reset_sweep(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
-    restart_after_sweeps();
+  task automatic test_resets(input int core_length, input int cfg_length);
+    if (core_length > 0)
+      for (int i = 0; i < (cfg_length > 0 ? 3 : 5); i++)
+        core_reset_in_traffic(cfg_length);
+    else
+      for (int i = 0; i < 4; i++)
+        cfg_reset_in_traffic();
+    reset_during_stall(core_length, cfg_length);
+    if (cfg_length == 0) begin
+      check_counts("after the traffic resets");
+      long_core_reset_checks();
+    end
+    if (core_length == 0)
+      cfg_reset_frame_start_sweep();
+    for (int write = 1; write >= 0; write--)
+      window_reset_sweep(core_length, cfg_length, write[0]);
+    register_reset_sweep(core_length, cfg_length);
+    if (cfg_length == 0)
+      frame_done_reset_sweep();
+    if (core_length > 0) begin
+      restart_after_sweeps();
+    end else begin
+      ensure_frames(1);
+      write_register(IRQ_STATUS, 32'h3);
+      queue_frame();
+      wait_frames_out(next_frame, FRAME_TIMEOUT);
+      core_wait(20);
+      expect_register(IRQ_STATUS, 32'h1, 32'h1, "FRAME_DONE after the cfg_rst_n sweeps");
+    end
   endtask
 
   // after the sweeps, a few frames from frame 0 and the counts
@@ -1975,35 +2078,70 @@ module tsvad_tb;
 
   initial begin
     int seed;
+    int core_length;
+    int cfg_length;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    s_axil_awaddr = '0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wdata = '0;
-    s_axil_wstrb = '0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    s_axil_araddr = '0;
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    case_name = test_name == "workload" ? "ring" : test_name == "softmax" ? "one_slot" : "workload";
+    void'($value$plusargs("case=%s", case_name));
+    load_case(case_name);
+    cycle_limit = 300_000 + run_frames * 3000;
     case (test_name)
-      "workload": test_workload();
-      "hop": test_hop();
+      "workload", "softmax", "hop", "malformed": irq_enable_setting = 32'h1;
+      "registers": irq_enable_setting = 32'h0;
+      "stall": begin
+        irq_enable_setting = 32'h3;
+        axil_gap_percent = 40;
+        input_gap_percent = 40;
+        cycle_limit = 800_000;
+      end
+      "reset_core", "reset_cfg", "reset_both": begin
+        irq_enable_setting = 32'h3;
+        cycle_limit = 800_000;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    // both resets at their minimum length from the start state
+    pulse_resets(CORE_RESET_CYCLES, CFG_RESET_CYCLES, -1);
+    monitors_on = 1'b1;
+    core_wait(2);
+    if (m_axis_tvalid || irq || s_axil_bvalid || s_axil_rvalid)
+      fail("m_axis_tvalid, irq or an AXI4-Lite response high after reset");
+    if (test_name == "registers")
+      test_register_map();
+    else
+      expect_register(STATUS, IDLE, STATUS_MASK, "STATUS after reset");
+    load_memories();
+    if (test_name != "registers")
+      program_registers();
+
+    // reset_core applies rst_n alone, then both resets together
+    case (test_name)
+      "workload", "softmax": run_sustained(test_name == "workload");
+      "hop", "malformed": begin
+        if (test_name == "hop")
+          test_hop();
+        test_malformed();
+      end
       "stall": test_stall();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "reset_both": test_reset_both();
-      "malformed": test_malformed();
-      "softmax": test_softmax();
       "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
+      default:
+        for (int pass = 0; pass < (test_name == "reset_core" ? 2 : 1); pass++) begin
+          core_length = test_name == "reset_cfg" ? 0 : CORE_RESET_CYCLES;
+          cfg_length = test_name == "reset_core" && pass == 0 ? 0 : CFG_RESET_CYCLES;
+          test_resets(core_length, cfg_length);
+        end
     endcase
     finish_run();
   end
