@@ -294,9 +294,9 @@ tree gives.
    * - tree and maximum drain
      - 8
    * - exponents, two a cycle, and their sum
-     - 64
+     - 65
    * - reciprocal and Newton step
-     - 6
+     - 9
    * - context: two halves of 128 probabilities
      - 256
    * - drain and requantization of the context
@@ -312,7 +312,7 @@ tree gives.
    * - output tail
      - 40
    * - total
-     - about 1,486 of 1,600
+     - about 1,490 of 1,600
 
 A frame starts only when all its beats are in the input FIFO. The FIFO holds
 two frames, so the next frame is buffered while one computes and the

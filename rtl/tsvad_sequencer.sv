@@ -360,6 +360,9 @@ module tsvad_sequencer #(
   logic [20:0] presence_scale;
   logic [31:0] enroll_copy;
   logic [6:0]  ring_next;
+  logic        request_next;
+  logic [6:0]  request_index_next;
+  logic        request_first_next;
 
   // Tokens
   token_t decode_token;
@@ -567,16 +570,36 @@ module tsvad_sequencer #(
     end
   end
 
-  // Probability requests leave two cycles ahead of the V read, so p reaches
-  // the broadcast root together with the other operands.
+  // Probability requests
+  // A request is made for the word that the decode stage takes next, which
+  // puts it three cycles ahead of the V read, so p reaches the broadcast root
+  // together with the other operands.
+  always_comb begin
+    request_next = 1'b0;
+    request_index_next = 7'd0;
+    request_first_next = pass == PASS_CONTEXT0;
+    if (phase == PHASE_LEAD) begin
+      request_next = lead_done & (current.source == SOURCE_P) & (current.mode == MODE_MAC);
+    end
+    if (phase == PHASE_DATA) begin
+      if (!data_end) begin
+        request_next = (current.source == SOURCE_P) & (current.mode == MODE_MAC);
+        request_index_next = count[6:0] + 7'd1;
+      end else if (pass != PASS_GAIN1 && following.lead == 4'd0 && following.wait_for == WAIT_NONE) begin
+        request_next = (following.source == SOURCE_P) & (following.mode == MODE_MAC);
+        request_first_next = pass + 5'd1 == PASS_CONTEXT0;
+      end
+    end
+  end
+
   always_ff @(posedge main_clk) begin
     if (rst) begin
       prob_request <= 1'b0;
     end else begin
-      prob_request <= (phase == PHASE_DATA) & (current.source == SOURCE_P) & (current.mode == MODE_MAC);
+      prob_request <= request_next;
     end
-    prob_index <= count[6:0];
-    prob_first <= pass == PASS_CONTEXT0;
+    prob_index <= request_index_next;
+    prob_first <= request_first_next;
   end
 
   // Stages that drive units

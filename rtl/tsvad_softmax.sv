@@ -5,7 +5,7 @@
 // by its base-2 exponent and sums the exponents, then the sum goes through the
 // reciprocal table and one Newton step. A request with prob_first set scales
 // e[j] by the reciprocal and writes p[j] back in place, so later requests read
-// p[j] straight from the store.
+// p[j] straight from the store. Every request is answered four cycles later.
 
 module tsvad_softmax (
   input  logic               clk,
@@ -79,14 +79,20 @@ module tsvad_softmax (
   logic       distance_last;
   logic       exponent_valid;
   logic       exponent_last;
+  logic       pair_valid;
+  logic       pair_last;
   logic       sum_ready;
+  logic       seed_valid;
   logic       mantissa_valid;
+  logic       estimate_valid;
   logic       check_valid;
   logic       factor_valid;
+  logic       correction_valid;
   logic       final_valid;
 
   assign control_active = norm_start | sweep_run | read_sweep | distance_valid | exponent_valid
-                        | sum_ready | mantissa_valid | check_valid | factor_valid | final_valid;
+                        | pair_valid | sum_ready | seed_valid | mantissa_valid | estimate_valid
+                        | check_valid | factor_valid | correction_valid | final_valid;
 
   tsvad_clock_gate control_gate (
     .clk       (clk),
@@ -105,11 +111,16 @@ module tsvad_softmax (
     distance_last <= read_last;
     exponent_valid <= distance_valid & ~rst;
     exponent_last <= distance_last;
-    sum_ready <= exponent_valid & exponent_last & ~rst;
-    mantissa_valid <= sum_ready & ~rst;
-    check_valid <= mantissa_valid & ~rst;
+    pair_valid <= exponent_valid & ~rst;
+    pair_last <= exponent_last;
+    sum_ready <= pair_valid & pair_last & ~rst;
+    seed_valid <= sum_ready & ~rst;
+    mantissa_valid <= seed_valid & ~rst;
+    estimate_valid <= mantissa_valid & ~rst;
+    check_valid <= estimate_valid & ~rst;
     factor_valid <= check_valid & ~rst;
-    final_valid <= factor_valid & ~rst;
+    correction_valid <= factor_valid & ~rst;
+    final_valid <= correction_valid & ~rst;
     norm_done <= ~rst & ~norm_start & (norm_done | final_valid);
   end
 
@@ -243,26 +254,42 @@ module tsvad_softmax (
   end
 
   // Exponent sum
+  // The two exponents of a pair are added a cycle ahead of the accumulator,
+  // so the 24-bit add has two operands only.
+  logic        pair_clk;
   logic        sum_clk;
+  logic [17:0] pair_sum;
   logic [23:0] sum;
+
+  tsvad_clock_gate pair_gate (
+    .clk       (clk),
+    .enable    ((exponent_valid & ~stall) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_sum <= 18'(exponent[0]) + 18'(exponent[1]);
+  end
 
   tsvad_clock_gate sum_gate (
     .clk       (clk),
-    .enable    (((norm_start | exponent_valid) & ~stall) | rst),
+    .enable    (((norm_start | pair_valid) & ~stall) | rst),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum <= norm_start ? 24'd0 : sum + 24'(exponent[0]) + 24'(exponent[1]);
+    sum <= norm_start ? 24'd0 : sum + 24'(pair_sum);
   end
 
   // Normalised sum and reciprocal seed
-  // lead is k - 16 for the leading one k of the sum (16 to 23).
+  // lead is k - 16 for the leading one k of the sum (16 to 23). The seed is
+  // looked up a cycle later from m in read_even.
   logic        lead_clk;
   logic [2:0]  lead_next;
   logic [15:0] mantissa_next;
-  logic [15:0] seed_next;
+  logic [15:0] seed;
   logic [2:0]  lead;
 
   always_comb begin
@@ -277,8 +304,8 @@ module tsvad_softmax (
   assign mantissa_next = 16'(sum >> (4'(lead_next) + 4'd1));
 
   tsvad_softmax_rcp_table seed_table (
-    .index (mantissa_next[14:9]),
-    .value (seed_next)
+    .index (read_even[14:9]),
+    .value (seed)
   );
 
   tsvad_clock_gate lead_gate (
@@ -298,13 +325,16 @@ module tsvad_softmax (
   logic       request_valid;
   logic       request_first;
   logic [6:0] request_slot;
+  logic       partial_valid;
+  logic       partial_first;
+  logic [6:0] partial_slot;
   logic       product_valid;
   logic       product_first;
   logic [6:0] product_slot;
   logic       writeback_valid;
   logic [6:0] writeback_slot;
 
-  assign request_active = prob_request | request_valid | product_valid | prob_valid;
+  assign request_active = prob_request | request_valid | partial_valid | product_valid | prob_valid;
 
   tsvad_clock_gate request_gate (
     .clk       (clk),
@@ -317,9 +347,12 @@ module tsvad_softmax (
     request_valid <= prob_request & ~rst;
     request_first <= prob_first;
     request_slot <= prob_index;
-    product_valid <= request_valid & ~rst;
-    product_first <= request_first;
-    product_slot <= request_slot;
+    partial_valid <= request_valid & ~rst;
+    partial_first <= request_first;
+    partial_slot <= request_slot;
+    product_valid <= partial_valid & ~rst;
+    product_first <= partial_first;
+    product_slot <= partial_slot;
     prob_valid <= product_valid & ~rst;
     writeback_valid <= product_valid & product_first & ~rst;
     writeback_slot <= product_slot;
@@ -330,17 +363,18 @@ module tsvad_softmax (
   // by r1 never overlap, so they share one multiplier. Its operands come
   // straight from flip-flops. read_even carries m and then 131072 - t between
   // the sweep and the first request, and reciprocal holds the seed r0 until
-  // the Newton step replaces it by r1. The product is registered as two
-  // partial products, one for each byte of the second operand, and the next
-  // stage adds them, so the multiply fits one cycle.
+  // the Newton step replaces it by r1. The multiply takes two stages: the
+  // first registers one partial product for each 4-bit digit of the second
+  // operand, and the second adds them into product.
+  logic        partial_clk;
   logic        product_clk;
   logic        reciprocal_clk;
-  logic [24:0] product_low;
-  logic [24:0] product_high;
+  logic [20:0] partial [4];
+  logic [32:0] partial_sum;
   logic [32:0] product;
   logic [15:0] reciprocal;
-
-  assign product = 33'(product_low) + {product_high, 8'd0};
+  logic [15:0] bypass_partial;
+  logic [15:0] bypass_product;
 
   tsvad_clock_gate read_gate (
     .clk       (clk),
@@ -364,17 +398,35 @@ module tsvad_softmax (
     read_slot_valid[1] <= |(valid_odd & read_select);
   end
 
-  tsvad_clock_gate product_gate (
+  tsvad_clock_gate partial_gate (
     .clk       (clk),
     .enable    (((request_valid | mantissa_valid | factor_valid) & ~stall) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  // A stored probability bypasses the multiplier, so neither multiplier
+  // stage ends in a select.
+  always_ff @(posedge partial_clk) begin
+    for (int digit = 0; digit < 4; digit++) begin
+      partial[digit] <= read_even * reciprocal[4 * digit +: 4];
+    end
+    bypass_partial <= read_even[15:0];
+  end
+
+  assign partial_sum = 33'(partial[0]) + {8'd0, partial[1], 4'd0} + {4'd0, partial[2], 8'd0}
+                     + {partial[3], 12'd0};
+
+  tsvad_clock_gate product_gate (
+    .clk       (clk),
+    .enable    (((partial_valid | estimate_valid | correction_valid) & ~stall) | rst),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
-  // A stored probability passes through product_low.
   always_ff @(posedge product_clk) begin
-    product_low <= (request_valid & ~request_first) ? 25'(read_even) : read_even * reciprocal[7:0];
-    product_high <= read_even * reciprocal[15:8];
+    product <= partial_sum;
+    bypass_product <= bypass_partial;
   end
 
   // r0 * (131072 - t) stays below 2^32 for every sum from 65,536 to 2^23
@@ -382,13 +434,13 @@ module tsvad_softmax (
   // is dropped.
   tsvad_clock_gate reciprocal_gate (
     .clk       (clk),
-    .enable    (((sum_ready | final_valid) & ~stall) | rst),
+    .enable    (((seed_valid | final_valid) & ~stall) | rst),
     .scan_en   (scan_en),
     .gated_clk (reciprocal_clk)
   );
 
   always_ff @(posedge reciprocal_clk) begin
-    reciprocal <= sum_ready ? seed_next : product[31:16];
+    reciprocal <= seed_valid ? seed : product[31:16];
   end
 
   // Rounding to Q0.16
@@ -398,7 +450,7 @@ module tsvad_softmax (
   logic [33:0] rounded_sum;
   logic [15:0] probability;
 
-  assign rounded_sum = 34'(product_low) + 34'({product_high, 8'd0}) + (34'd1 << (5'd15 + 5'(lead)));
+  assign rounded_sum = 34'(product) + (34'd1 << (5'd15 + 5'(lead)));
   assign probability = 16'(rounded_sum >> (5'd16 + 5'(lead)));
 
   tsvad_clock_gate value_gate (
@@ -409,14 +461,14 @@ module tsvad_softmax (
   );
 
   always_ff @(posedge value_clk) begin
-    prob_value <= product_first ? probability : product_low[15:0];
+    prob_value <= product_first ? probability : bypass_product;
   end
 
   // Store write select
   // Only one writer is active in a cycle: score writes before norm_start,
   // exponent pairs during the sweep, probabilities after norm_done. A
   // probability is written back in the cycle after its prob_valid, so a
-  // request with prob_first clear must come at least four cycles after the
+  // request with prob_first clear must come at least five cycles after the
   // first request of the same slot.
   always_comb begin
     write_enable = writeback_valid;
