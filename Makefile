@@ -20,7 +20,8 @@ define stage
 	@grep -E "^$(1)(:| took)" $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan taps pdn scan global_place scan_stitch place ci-place check-floorplan clean-flow
+.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts hold global_route detail_route final gds
+.PHONY: ci-place check-floorplan clean-flow
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -30,34 +31,99 @@ scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+hold: $(BUILD)/hold.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
-$(BUILD)/synth.v: $(RTL) flow/synth.tcl flow/abc_speed.script flow/settings.tcl
+# Each stage depends on a digest of its sources, which changes only with
+# their content, so a fresh checkout over a kept build/ reruns only the
+# stages whose sources changed.
+define digest
+$(BUILD)/$(1).sum: FORCE
+	@mkdir -p $(BUILD)
+	@cat $(2) | sha1sum > $$@.new; cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call digest,synth,$(sort $(RTL)) flow/synth.tcl flow/abc_speed.script flow/settings.tcl))
+$(eval $(call digest,floorplan,flow/floorplan.tcl $(SETTINGS)))
+$(foreach name,taps pdn scan_swap global_place scan_stitch place cts hold global_route detail_route final,\
+    $(eval $(call digest,$(name),flow/$(name).tcl $(SETTINGS))))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
 	@start=$$SECONDS; \
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null || { tail -n 40 $(LOGS)/synth.log; exit 1; }; \
 	echo "synth took $$((SECONDS - start)) s" | tee -a $(LOGS)/synth.log
 	@tail -n 1 $(BUILD)/reports/synth_modules.rpt
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.sum
 	$(call stage,floorplan)
 
-$(BUILD)/taps.odb: $(BUILD)/floorplan.odb flow/taps.tcl
+$(BUILD)/taps.odb: $(BUILD)/floorplan.odb $(BUILD)/taps.sum
 	$(call stage,taps)
 
-$(BUILD)/pdn.odb: $(BUILD)/taps.odb flow/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/taps.odb $(BUILD)/pdn.sum
 	$(call stage,pdn)
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(BUILD)/scan_swap.sum
 	$(call stage,scan_swap)
 
-$(BUILD)/global_place.odb: $(BUILD)/scan.odb flow/global_place.tcl
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb $(BUILD)/global_place.sum
 	$(call stage,global_place)
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(BUILD)/scan_stitch.sum
 	$(call stage,scan_stitch)
 
-$(BUILD)/place.odb: $(BUILD)/scan_stitch.odb flow/place.tcl
+$(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(BUILD)/place.sum
 	$(call stage,place)
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.sum
+	$(call stage,cts)
+
+$(BUILD)/hold.odb: $(BUILD)/cts.odb $(BUILD)/hold.sum
+	$(call stage,hold)
+
+$(BUILD)/global_route.odb: $(BUILD)/hold.odb $(BUILD)/global_route.sum
+	$(call stage,global_route)
+
+$(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.sum
+	$(call stage,detail_route)
+
+$(BUILD)/final.odb: $(BUILD)/detail_route.odb $(BUILD)/final.sum
+	$(call stage,final)
+
+# GDS from the final DEF, with the kit's cell layouts merged in
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(BUILD)/final.def $@ challis_tsvad \
+	    $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/gds.log
+
+# Hand-off views, one session for each corner
+VIEWS := build/views
+views: $(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ff.lib $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(VIEWS)/challis_tsvad.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc constraints/challis_tsvad.upf $(VIEWS)/
+
+$(VIEWS)/challis_tsvad_ss.lib: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || { tail -n 20 $(LOGS)/views_slow.log; exit 1; }
+	@grep "^views:" $(LOGS)/views_slow.log
+
+$(VIEWS)/challis_tsvad_ff.lib: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || { tail -n 20 $(LOGS)/views_fast.log; exit 1; }
+	@grep "^views:" $(LOGS)/views_fast.log
 
 # CI: the flow through the stitched global placement, then its gate and the floorplan check
 ci-place: $(BUILD)/scan_stitch.odb
@@ -76,7 +142,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/challis_tsvad.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check function early signoff picture
+.PHONY: ci model-check function early signoff views picture
 
 model-check:
 	python3 model/test_model.py
@@ -88,6 +154,14 @@ early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/scan_stitch.odb --out build/signoff/early
 
 ci: model-check function ci-place early
+
+# The whole sign-off from a clean checkout: every stage to GDS, the views,
+# the sign-off command and the project's own checks. Both verdicts count.
+signoff: $(BUILD)/final.gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb || status=1; \
+	exit $$status
 
 # layout picture for the README and runs/, from the latest placed database
 picture: $(BUILD)/place.odb

@@ -4,19 +4,28 @@ source flow/settings.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
-proc read_libraries {} {
-    global tech_lef cell_lefs sram_lef slow_libs sram_lib
+# One corner, or several in one session
+proc read_libraries {{corners slow}} {
+    global tech_lef cell_lefs sram_lef slow_libs fast_libs sram_lib
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $sram_lef
-    foreach lib $slow_libs { read_liberty $lib }
-    read_liberty $sram_lib
+    if {[llength $corners] == 1} {
+        foreach lib [set ${corners}_libs] { read_liberty $lib }
+        read_liberty $sram_lib
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+        read_liberty -corner $corner $sram_lib
+    }
 }
 
 # The database of an earlier stage, with its constraints and wire models
-proc open_stage {previous} {
+proc open_stage {previous {corners slow}} {
     global build_dir platform dont_use
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$previous.odb
     read_sdc constraints/func.sdc
     source $platform/setRC.tcl
@@ -55,13 +64,15 @@ proc report_stage {stage} {
     lassign [area_figures] cells cell_area utilization
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set summary [format "%s: %d cells, %.0f um2 of cells, utilization %.1f%%, WNS %.1f ps, TNS %.0f ps" \
-        $stage $cells $cell_area $utilization $wns $tns]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set summary [format "%s: %d cells, %.0f um2 of cells, utilization %.1f%%, WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" \
+        $stage $cells $cell_area $utilization $wns $tns $hold]
     puts $summary
     set file $report_dir/$stage.rpt
     set channel [open $file w]
     puts $channel $summary
     close $channel
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} >> $file
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }

@@ -11,17 +11,27 @@ set threads 8
 # LVT comes first, so the flip-flops are LVT. SLVT, whose share of the cells
 # the specification caps, is not used.
 set vt_tags {L R}
-set slow_libs {}
 set cell_lefs {}
 foreach tag $vt_tags {
-    set vt [dict get {L LVT R RVT} $tag]
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {AO_ OA_ SIMPLE_} {
-        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_SS_nldm_211120.lib.gz
-    }
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
+
+# Liberty by corner: slow (SS, setup) and fast (FF, hold)
+proc corner_libs {vts corner} {
+    global platform
+    set libs {}
+    foreach vt $vts {
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        foreach group {AO_ OA_ SIMPLE_} {
+            lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_${corner}_nldm_211120.lib.gz
+        }
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    }
+    return $libs
+}
+set vts [lmap tag $vt_tags { dict get {L LVT R RVT} $tag }]
+set slow_libs [corner_libs $vts SS]
+set fast_libs [corner_libs $vts FF]
 set sram_master fakeram_256x128
 set sram_lib $platform/lib/NLDM/$sram_master.lib
 set sram_lef $platform/lef/$sram_master.lef
@@ -79,3 +89,22 @@ array set scan_enable_buffers {leaf BUFx6f_ASAP7_75t_L upper BUFx12f_ASAP7_75t_L
 # placement
 set place_density 0.60
 set max_utilization 70
+
+# clock tree
+# LVT buffers, so the tree is fast and its insertion delay short
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set gate_direct_sinks 24
+set gate_direct_span 60
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set clock_wire_layer M5
+set hold_margin 15
+set setup_margin 10
+
+# routing
+set routing_adjustment 0.25
+set droute_end_iteration 64
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

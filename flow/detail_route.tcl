@@ -1,0 +1,19 @@
+# Detailed routing
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage global_route
+
+# Filler before routing, since decaps placed after it can break spacing to
+# the wires. Decaps go first, so the gaps fill with them where they fit.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter $droute_end_iteration -output_drc $report_dir/detail_route_drc.rpt -save_guide_updates -verbose 1
+
+write_db $build_dir/detail_route.odb
+set violations [detailed_route_num_drvs]
+puts "detail_route: $violations violations left"

@@ -1,0 +1,28 @@
+# Global routing and repair on its parasitics
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage hold
+set_wire_rc -clock -layer $clock_wire_layer
+
+# layers
+# M1 carries only cell pins; the reserved M7 tracks are obstructions from
+# the floorplan, so the router sees two thirds of M7.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_unrepaired
+
+# repair
+global_route -start_incremental
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+
+write_db $build_dir/global_route.odb
+estimate_parasitics -global_routing
+report_stage global_route
