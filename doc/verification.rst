@@ -246,10 +246,10 @@ sign-off gives these figures:
      - Result
      - Bar
    * - ``frame_cycles``
-     - 1,458
+     - 1,462
      - 1,600
    * - ``frame_latency`` (run ``hop``)
-     - 1,513
+     - 1,517
      - 1,600
    * - line coverage
      - 99.2%
@@ -261,16 +261,53 @@ sign-off gives these figures:
      - 30 of 30 (2 more proved equivalent)
      - 26 of 30
    * - mutants in control logic
-     - 16 of 20
+     - 17 of 20 (1 more proved equivalent)
      - 14 of 20
 
-The four control mutants that survive are a lost reset in a softmax slot's
-clock-gate enable, the window flag of an SRAM wrapper held through
-``rst_n``, the key pair's engine write request stuck on, and the softmax
-request-activity enable stuck on. None of them changes an output in any
-run. Each touches only a clock-gate or SRAM enable, or the reset of one, so
-they may be equivalent at the ports, but they stay listed as survivors until
-a test shows them or a proof removes them.
+Three control mutants survive, and we judge all three equivalent at the ports.
+The mutant check could not decide them, because its proof stops at its time
+limit on a design of this size, so they stay listed as survivors with the
+reasons below. No test was added for them, since no input that the interface
+allows makes any of them change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Mutant
+     - What changes inside
+     - Why no port shows it
+   * - ``rst`` dropped from the clock-gate enable of softmax score slot 65
+     - The slot keeps its old value through ``rst_n`` instead of loading
+       whatever is on the store's write bus.
+     - The slot registers have no reset, so their value after ``rst_n`` is
+       arbitrary either way. Every frame writes all 128 slots with its scores
+       before the sweep reads any of them.
+   * - Window flag of the first K SRAM (``window & ~rst``) stuck at 1
+     - That macro's chip enable and command register no longer follow the
+       stall.
+     - The stall is raised only while the output FIFO holds 20 beats, and
+       only the gains and presence of a frame fill it. A frame's tail
+       overlaps the first query pass of the next frame and nothing later, so
+       the stall can hold a frame only in that pass or in its own gain
+       passes and tail. The K pair is written after the value projection and
+       read in the score pass, so no K command is in flight while the stall
+       is high.
+   * - Engine request of the K pair stuck on
+     - The K SRAMs read the engine's read address in every cycle.
+     - A read changes no row. The read select takes K data only in the
+       cycles of a read that the sequencer asked for, and that read's
+       command is unchanged. Only the power changes.
+
+To back this up, each of the three mutants went through eight more runs
+(``stall`` with seeds 1, 2 and 4, ``reset_core`` with seed 1,
+``reset_both``, ``malformed``, ``reset_cfg`` with seed 3 and ``registers``
+with seed 5), and every run passed. A scratch build with monitors inside the
+RTL, which is not kept, showed over the eight runs and three more stall
+seeds that the stall was high only in the first query pass and in the last
+gain pass of a frame, that no K command or K read select was pending while
+it was high, and that slot 65 was never read after ``rst_n`` before it had
+been written.
 
 The gate-level runs have not been made yet.
 
