@@ -16,6 +16,26 @@ proc port {block name} {
     return $bterm
 }
 
+# The constant that the RTL put on a scan output goes, with whatever drove
+# it (a tie cell, and a buffer that synthesis may have added), so the port
+# has one driver.
+proc remove_dead_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_dead_driver $input }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [list {*}[centre $inst] $inst] }
@@ -89,13 +109,7 @@ foreach order $chains {
     set old [$output getNet]
     $output disconnect
     $output connect $net
-    if {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
-        set tie [[lindex [$old getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old
-        }
-    }
+    remove_dead_driver $old
     puts $report [format "%-6d %6d %12.1f  %s, %s" $chain [llength $order] [expr {$length / double($dbu)}] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr chain
@@ -146,7 +160,7 @@ while {[llength $items] > $scan_enable_fanout} {
             set part [lrange $members $first [expr {$first + $size - 1}]]
             set name scan_en_tree_${level}_$index
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             [$buffer findITerm Y] connect $net
             foreach member $part {
                 set load [lindex $member 2]

@@ -7,10 +7,10 @@ CHECK_ODB ?= build/flow/final.odb
 CHECK_SPEF ?=
 RESET_XCHECK_NETLIST ?=
 
-.PHONY: checks reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree
-.PHONY: checks-bad reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad
+.PHONY: checks reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree scan_shift
+.PHONY: checks-bad reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
 
-checks: reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree
+checks: reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree scan_shift
 
 # The tool's output goes to build/checks/NAME.log and the script's own lines
 # to the terminal. A run that ends without its verdict line fails.
@@ -41,6 +41,10 @@ clock_tree:
 	$(call run_check,clock_tree,ODB=$(CHECK_ODB) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
 	    REPORT=$(CHECKS_DIR)/clock_tree.rpt $(CHECK_OPENROAD) scripts/clock_tree.tcl)
 
+# Verilator on the netlist written from CHECK_ODB, three threads
+scan_shift:
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/scan_shift)
+
 # Bad cases
 # Each plants a fault in a scratch copy and passes only when its check fails
 # on that copy for the planted reason.
@@ -48,7 +52,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 BAD_ODB ?= $(CHECK_ODB)
 BAD_CTS_ODB ?= $(CHECK_ODB)
 
-checks-bad: reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad
+checks-bad: reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
 
 # A lost reset on the write response of the control port
 reset_xcheck_bad:
@@ -102,3 +106,20 @@ clock_tree_bad:
 	    || { cat $(BAD_DIR)/clock_tree.log; echo "clock_tree passed a 20 ps clock slew limit"; exit 1; }
 	@grep '^CHECK' $(BAD_DIR)/clock_tree.log
 	@grep -q '^  func SS: .* ps over 20$$' $(BAD_DIR)/clock_tree.rpt
+
+# Chain 3 cut in the middle into a loop, and one flip-flop of chain 6 held
+# out of shift, which only the simulation can see
+scan_shift_bad:
+	@mkdir -p $(BAD_DIR)
+	@ODB=$(BAD_ODB) PLANTED=$(BAD_DIR)/scan_shift.odb openroad -no_init -no_splash -exit -threads 1 \
+	    tests/cases/scan_shift_bad/plant.tcl > $(BAD_DIR)/scan_shift_plant.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/scan_shift_plant.log; exit 1; }
+	@grep -E '^chain [36]:' $(BAD_DIR)/scan_shift_plant.log
+	@! python3 scripts/scan_shift.py --odb $(BAD_DIR)/scan_shift.odb --work $(BAD_DIR)/scan_shift \
+	    > $(BAD_DIR)/scan_shift.log 2>&1 || { cat $(BAD_DIR)/scan_shift.log; echo "scan_shift passed a broken chain"; exit 1; }
+	@grep -E '^  |^CHECK' $(BAD_DIR)/scan_shift.log
+	@grep -q '^  chain 3 broken after [0-9]* flops' $(BAD_DIR)/scan_shift.log || { echo "scan_shift missed the break in chain 3"; exit 1; }
+	@grep -q '^  loop of [0-9]* scan flops' $(BAD_DIR)/scan_shift.log || { echo "scan_shift missed the loop"; exit 1; }
+	@grep -q '^  chain 6 length [0-9]* inverted [01]: [0-9]* of [0-9]* bits wrong' $(BAD_DIR)/scan_shift.log \
+	    || { echo "scan_shift missed the flip-flop of chain 6 held out of shift"; exit 1; }
+	@! grep -E '^  chain [0-2457] .*bits wrong' $(BAD_DIR)/scan_shift.log || { echo "scan_shift failed an intact chain"; exit 1; }
