@@ -20,7 +20,7 @@ define stage
 	@grep -E "^$(1)(:| took)" $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts hold global_route detail_route final gds
+.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts hold global_route detail_route eco final gds
 .PHONY: ci-place check-floorplan clean-flow
 
 synth: $(BUILD)/synth.v
@@ -35,6 +35,7 @@ cts: $(BUILD)/cts.odb
 hold: $(BUILD)/hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -52,7 +53,7 @@ FORCE:
 
 $(eval $(call digest,synth,$(sort $(RTL)) flow/synth.tcl flow/abc_speed.script flow/settings.tcl))
 $(eval $(call digest,floorplan,flow/floorplan.tcl $(SETTINGS)))
-$(foreach name,taps pdn scan_swap global_place scan_stitch place cts hold global_route detail_route final,\
+$(foreach name,taps pdn scan_swap global_place scan_stitch place cts hold global_route detail_route eco final,\
     $(eval $(call digest,$(name),flow/$(name).tcl $(SETTINGS))))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -95,7 +96,10 @@ $(BUILD)/global_route.odb: $(BUILD)/hold.odb $(BUILD)/global_route.sum
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.sum
 	$(call stage,detail_route)
 
-$(BUILD)/final.odb: $(BUILD)/detail_route.odb $(BUILD)/final.sum
+$(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.sum
+	$(call stage,eco)
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sum
 	$(call stage,final)
 
 # GDS from the final DEF, with the kit's cell layouts merged in

@@ -74,7 +74,55 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire
+
+# ungated registers onto the main tree
+# The builder gives the few registers outside every gate (reset captures,
+# stall copies) a small tree of their own across the die, whose long leaves
+# took the clock slew to 209 ps at the typical corner. Each goes to the
+# nearest leaf buffer of the main tree, and the emptied tree is removed.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} { lappend leaves $inst }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_regs* [[$driver getInst] getName]]} continue
+    lassign [$clock getAvgXY] found x y
+    set nearest ""
+    set best inf
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    $clock disconnect
+    $clock connect [[$nearest findITerm Y] getNet]
+    incr moved
+}
+set removed 0
+set emptied 1
+while {$emptied} {
+    set emptied 0
+    foreach inst [$block getInsts] {
+        if {![string match *_regs* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set emptied 1
+    }
+}
+puts "cts: $moved ungated registers moved to the main tree, $removed buffers removed"
 
 # SRAM clock pins onto the register tree
 # Each SRAM clock pin (25 fF, some fifty flip-flops' worth) gets a buffer of

@@ -15,5 +15,8 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
     -droute_end_iter $droute_end_iteration -output_drc $report_dir/detail_route_drc.rpt -save_guide_updates -verbose 1
 
 write_db $build_dir/detail_route.odb
-set violations [detailed_route_num_drvs]
+
+set channel [open $report_dir/detail_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 puts "detail_route: $violations violations left"

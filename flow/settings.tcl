@@ -95,16 +95,20 @@ set max_utilization 70
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set gate_direct_sinks 24
-set gate_direct_span 60
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Clock wire is about 19 ohm/um on M5, so a leaf net longer than some 25 um
+# takes the clock pin slew over the 60 ps allowed at the typical corner.
+set gate_direct_sinks 16
+set gate_direct_span 25
+set cts_cluster_size 16
+set cts_cluster_diameter 20
 set clock_wire_layer M5
+set clock_max_wire 40
 set hold_margin 15
 set setup_margin 10
 
 # routing
 set routing_adjustment 0.25
 set droute_end_iteration 64
+set eco_hold_margin 5
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
