@@ -94,3 +94,38 @@ third M7 track over the block (x = 0.016 + 0.192 k um from the die origin)
 is kept empty for audio-fabric buses routed across it at the top level. The
 streams, clock, resets and scan pins are on the south edge and the AXI4-Lite
 port, ``irq`` and ``cfg_rst_n`` on the west edge.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/views`` from the final database. The
+timing models and parasitics are written in a session of their own for each
+corner, because with both corners loaded the fast model gets the slow
+clock-to-output and hides hold misses at the top. The models leave the port
+driver out, since the top adds its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``challis_tsvad.gds``
+   * - abstract
+     - ``challis_tsvad.lef``
+   * - timing model, SS 0.63 V 100 C and FF
+     - ``challis_tsvad_ss.lib``, ``challis_tsvad_ff.lib``
+   * - scan-inserted netlist
+     - ``challis_tsvad.v``
+   * - parasitics, SS and FF
+     - ``challis_tsvad_ss.spef``, ``challis_tsvad_ff.spef``
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``, ``boundary.sdc``
+   * - power intent
+     - ``challis_tsvad.upf``
+
+The scan chains run from ``scan_in[N]`` to ``scan_out[N]``, eight of 1,972
+or 1,973 flip-flops. The ASAP7 scan flip-flop has only an inverted output,
+so each stage inverts: a chain with an odd number of stages returns its
+input inverted. The test controller must hold ``scan_en`` high for the whole
+shift, which opens every clock gate.

@@ -360,6 +360,30 @@ sees an edge while its reset is applied. The reset behaviour seen at the
 ports, and each reset's minimum length, are in *Challis-TSVAD interface*,
 section "Resets".
 
+Clock tree
+~~~~~~~~~~
+
+Almost every register sits behind one of about 400 clock gates, so the tree
+is mostly a tree of gates. A gate clocks its registers one gate delay plus
+its own subtree after its clock pin, and every enable path must reach the
+gate before that pin's edge. Each gate is therefore sized for its load, and a
+gate with at most 16 registers within 25 um drives them directly (ICGx2 or
+ICGx5), which keeps its clock pin only some 40 ps ahead of its registers.
+Larger or wider gated nets get a subtree of their own under an ICGx2. The
+25 um comes from the clock pin slew: M5 has about 19 ohm/um, and a 60 um leaf
+alone adds some 50 ps of slew, against the 60 ps allowed at the typical
+corner.
+
+The tree is built from the root at the ``core_clk`` pin (south edge centre)
+with clusters of at most 16 sinks within 20 um. The ``cfg_clk`` gate sits
+beside the ``cfg_clk_en`` pin next to the root, because that enable keeps
+only 549 ps of the cycle inside the block and the gate, at the head of the
+``cfg_clk`` branch, is clocked early. The few registers outside every gate
+(the reset captures and the stall copies) are hung on the nearest leaf of the
+main tree. Each SRAM clock pin (25 fF) gets a buffer of its own on the leaf
+of its wrapper's command gate, so the SRAMs are clocked with the registers
+and not on a macro tree of their own.
+
 Floorplan
 ---------
 

@@ -20,3 +20,11 @@ set channel [open $report_dir/detail_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "detail_route: $violations violations left"
+
+# Parasitics for the ECO. Extraction drops the router's patches from the
+# database in memory, so it runs after write_db.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/detail_route.spef
+read_spef $build_dir/detail_route.spef
+report_stage detail_route

@@ -110,5 +110,10 @@ set setup_margin 10
 set routing_adjustment 0.25
 set droute_end_iteration 64
 set eco_hold_margin 5
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows take the Vt of their neighbours, so the filler comes in both flavours.
+set filler_cells {}
+foreach vt $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -16,6 +16,7 @@ read_liberty $sram_lib
 read_db $build_dir/final.odb
 
 # parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/${design}_$tag.spef
 
