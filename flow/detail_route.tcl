@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+detailed_route \
     -droute_end_iter $droute_end_iteration -output_drc $report_dir/detail_route_drc.rpt -save_guide_updates -verbose 1
 
 write_db $build_dir/detail_route.odb

@@ -52,7 +52,7 @@ proc eco_finish {stage} {
     filler_placement $filler_cells
     global_connect
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    detailed_route \
         -droute_end_iter $droute_end_iteration -output_drc $report_dir/${stage}_drc.rpt -verbose 1
     check_placement -verbose
 }
