@@ -169,7 +169,7 @@ ci: model-check function ci-place early
 signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco_hold.spef || status=1; \
 	exit $$status
 
 # layout picture for the README and runs/, from the latest placed database

@@ -74,13 +74,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
-repair_clock_nets -max_wire_length $clock_max_wire
 
 # ungated registers onto the main tree
-# The builder gives the few registers outside every gate (reset captures,
-# stall copies) a small tree of their own across the die, whose long leaves
-# took the clock slew to 209 ps at the typical corner. Each goes to the
-# nearest leaf buffer of the main tree, and the emptied tree is removed.
+# The builder gives the few core_clk registers outside every gate (reset
+# captures, stall copies) a small tree of their own across the die, whose
+# long leaves took the clock slew to 209 ps at the typical corner. Each goes
+# to the nearest leaf buffer of the main tree, and the emptied tree is
+# removed. This runs before the long clock wires are buffered, while the
+# small tree's buffers still carry its name.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} { lappend leaves $inst }
@@ -92,7 +93,7 @@ foreach inst [$block getInsts] {
     set net [$clock getNet]
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *_regs* [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![string match *_core_clk_regs [[$driver getInst] getName]]} continue
     lassign [$clock getAvgXY] found x y
     set nearest ""
     set best inf
@@ -113,7 +114,8 @@ set emptied 1
 while {$emptied} {
     set emptied 0
     foreach inst [$block getInsts] {
-        if {![string match *_regs* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+        if {![string match *_core_clk_regs [$inst getName]] && ![string match clkbuf_regs_*_core_clk [$inst getName]]
+            && ![string match delaybuf_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
         odb::dbInst_destroy $inst
@@ -123,6 +125,7 @@ while {$emptied} {
     }
 }
 puts "cts: $moved ungated registers moved to the main tree, $removed buffers removed"
+repair_clock_nets -max_wire_length $clock_max_wire
 
 # SRAM clock pins onto the register tree
 # Each SRAM clock pin (25 fF, some fifty flip-flops' worth) gets a buffer of
