@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, on ideal
-clocks before the clock tree. Hold, overflow and DRC need the clock tree and
-routing, which no run has reached yet.
+One row for each run that decided something. Setup timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, on
+ideal clocks up to placement and propagated clocks after the tree. Hold is
+at the fast corner read alone. Cells count everything but taps and filler.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,23 @@ routing, which no run has reached yet.
      -
      - 13,623
      - `Placed timing closed to the plan's margin <p3_placement.rst>`_
+   * - c1
+     - global routing
+     - 97,160
+     - -62.9
+     - -0.762
+     -
+     - 0
+     -
+     - 15,169
+     - `Clock tree and hold repair <c1_c2_clock_tree.rst>`_
+   * - c2
+     - global routing
+     - 106,120
+     - -26.2
+     - -0.123
+     - -49.2 (after hold repair)
+     - 0
+     -
+     - 15,640
+     - `Clock tree and hold repair <c1_c2_clock_tree.rst>`_
