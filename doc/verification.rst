@@ -317,5 +317,22 @@ Own checks
 ``scripts/checks.mk`` holds the project's checks of what the sign-off does
 not measure: a four-state reset simulation in Icarus (no control output
 unknown after reset), the SLVT share, the reserved M7 tracks, the stall and
-broadcast nets at SS, and the clock tree figures. Each has a target that
-plants a fault in a scratch copy and passes only when the check fails on it.
+broadcast nets at SS, the clock tree figures, and a scan shift simulation.
+Each has a target that plants a fault in a scratch copy and passes only when
+the check fails on it.
+
+The scan shift simulation traces every chain in the database from
+``scan_in[N]`` through each flip-flop's SI and QN to ``scan_out[N]``, and
+fails on a broken chain, a fork, a loop, a scan flip-flop on no chain or
+lengths more than one flip-flop apart. It then writes the netlist and shifts
+3,000 random bits and a 32-bit tail through all eight chains at once in
+Verilator, with ``scan_en`` high, both resets inactive and ``cfg_clk_en``
+low, so the cfg_clk gate must be opened by ``scan_en``. Each stage inverts,
+because the ASAP7 scan flip-flop has only QN. The kit's sequential models
+update QN in the same step as the gated clocks rise, which shifted some
+chains two stages at once, so the simulation uses the project's own
+zero-delay models of the scan flip-flops and clock gates
+(``sim/asap7_scan_cells.v``) with the kit's combinational models. Verilator
+is two-state, so an unknown value in a chain is not seen there, though a
+port with two drivers is. The bad case moves one SI in chain 3 and ties one
+scan enable low in chain 6.
