@@ -1,10 +1,15 @@
 include = "signoff/challis_tsvad.limits.toml"
 design = "design.json"
 
+# stage: the database to judge; "final" for sign-off, an earlier routed
+# stage (-D stage=detail_route) for a look while the ECO runs
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"
