@@ -1,0 +1,70 @@
+First routed run
+================
+
+Run r3 is ``make signoff`` in a clean clone of commit 99bfb3a, 8 threads:
+the RTL of the softmax pipeline change (commit 9ed39ce) and the whole flow
+from synthesis through the clock tree, hold repair, global and detailed
+routing, the two ECO stages, the final database and GDS, the views and the
+sign-off run.
+
+Synthesis gave 82,399 cells, 15,891 of them scan flip-flops, so the
+floorplan made a core of 280.206 x 185.760 um inside a die of 282.366 x
+187.920 um (13,020 um2 of cells and 14,045 um2 of SRAM at 52%). The chains
+are 1,986 and 1,987 flip-flops long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Time (s)
+   * - place
+     - 86,910
+     - 53.8%
+     - -7.1 (ideal clocks)
+     - -18
+     - 110
+   * - cts
+     - 89,911
+     - 55.1%
+     - -13.3
+     - -21
+     - 221
+   * - hold
+     - 101,100
+     - 56.7%
+     - -18.7
+     - -297
+     - 225
+   * - global_route
+     - 101,541
+     - 56.8%
+     - -84.0
+     - -208
+     - 1,509
+
+Global routing ended with no overflow (M2 at 37% of its capacity, 25% over
+all layers). Its worst setup path is the end of scan chain 7 into
+``scan_out[7]``: the chain takes the top band of the core, next to the SRAM
+row, so it ends some 180 um from its pin on the south edge, and its last
+flip-flop, ``memory.read_data[138]``, is clocked 280 ps after the mean:
+
+.. code-block:: text
+
+   global_route: 101541 cells, 15323 um2 of cells, utilization 56.8%, WNS -84.0 ps, TNS -208 ps
+   memory.read_data[138]$_DFF_P_/CLK  672.06 (clock network delay)
+   memory.read_data[138]$_DFF_P_ -> wire3346 -> wire3342 -> wire3341 -> output305 -> scan_out[7]  -84.05
+   gru.product_c[0]$_DFF_P_ -> gru.sum[17]$_DFF_P_  -30.41
+
+The 256 read-data registers sit behind one clock gate and run along the whole
+SRAM row, and their subtree clocks them up to 280 ps after the other
+registers. Cloning that gate by area was tried on the placed database of this
+run: 69 gate copies moved the bulk of the registers later (300 to 550 ps
+against 300 to 450) without removing the late tail, so the change was not
+kept.
+
+Detailed routing took about 40 minutes for its first pass alone, with 21,880
+violations at 90% of it, and some 31 GB of memory at 8 threads.
