@@ -89,3 +89,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      -
      - 15,640
      - `Clock tree and hold repair <c1_c2_clock_tree.rst>`_
+   * - r3
+     - global routing (detailed routing running)
+     - 101,541
+     - -84.0
+     - -0.208
+     -
+     - 0
+     -
+     - 15,323
+     - `First routed run <r3_first_routing.rst>`_
