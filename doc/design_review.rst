@@ -80,18 +80,21 @@ First review
      - Each reset is captured by a register at its pin and the readies are
        gated by that register; no combinational path runs from an input to
        an output.
-     - sign-off timing (slack, port budgets)
+     - sign-off timing (slack, port budgets); not yet run on a routed
+       database, run r3 is the first
    * - R8
      - In the N orientation the SRAM control pins sat 84 um up a blocked
        channel: about 95 ps of clock stub and no room for hold buffers.
      - serious
      - The SRAMs are placed S and FS, control pins at the channel mouth.
-     - CI floorplan check (orientations); sign-off clock and slack checks
+     - CI floorplan check (orientations), passing; sign-off clock and slack
+       checks, not yet run on a routed database. Each SRAM clock pin now has
+       a buffer of its own on its command gate's leaf (run r3).
    * - R9
      - The schedule undercounted the 32-value holding drains.
      - minor
-     - Rows corrected; bias loads added; about 1,486 of 1,600 cycles.
-     - bench figure ``frame_cycles``
+     - Rows corrected; bias loads added; about 1,490 of 1,600 cycles.
+     - bench figure ``frame_cycles``: 1,462
    * - R10
      - Flop estimates missed the data widths of scores and the held z and r.
      - minor
@@ -112,13 +115,15 @@ First review
      - minor
      - Kept, because it is stricter. The power figures say how SRAM power is
        counted.
-     - sign-off power and IR drop
+     - sign-off power and IR drop; not yet run on a routed database
    * - R13
      - The stall and broadcast report was to show fanout within the limits,
        but no fanout limit was set.
      - minor
      - A max fanout of 32 in the SDC and in the limits.
-     - sign-off electrical check; the stall and broadcast report
+     - own check ``stall_broadcast`` on run r3's global routing: largest
+       fanout 11, worst slack 254.2 ps; the sign-off electrical check is not
+       yet run on a routed database
 
 Second review
 -------------
