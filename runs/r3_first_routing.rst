@@ -68,3 +68,11 @@ kept.
 
 Detailed routing took about 40 minutes for its first pass alone, with 21,880
 violations at 90% of it, and some 31 GB of memory at 8 threads.
+
+Of the 11,187 hold buffers at global routing, 7,830 drive a scan input
+directly and 895 a data input; most of the other 2,462 sit inside chains
+that end at a scan input. The chains are stitched by placement before the
+tree, so consecutive flip-flops often hang on different gated branches, and
+each step between a branch clocked early and one clocked late needs hold
+delay. Stitching the chains again after the tree, in the order of the
+gated branches, is the change this points to.
