@@ -20,7 +20,7 @@ define stage
 	@grep -E "^$(1)(:| took)" $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts hold global_route detail_route eco eco_hold final gds
+.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts scan_restitch hold global_route detail_route eco eco_hold final gds
 .PHONY: ci-place check-floorplan clean-flow
 
 synth: $(BUILD)/synth.v
@@ -32,6 +32,7 @@ global_place: $(BUILD)/global_place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+scan_restitch: $(BUILD)/scan_restitch.odb
 hold: $(BUILD)/hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
@@ -54,7 +55,7 @@ FORCE:
 
 $(eval $(call digest,synth,$(sort $(RTL)) flow/synth.tcl flow/abc_speed.script flow/settings.tcl))
 $(eval $(call digest,floorplan,flow/floorplan.tcl $(SETTINGS)))
-$(foreach name,taps pdn scan_swap global_place scan_stitch place cts hold global_route detail_route final,\
+$(foreach name,taps pdn scan_swap global_place scan_stitch place cts scan_restitch hold global_route detail_route final,\
     $(eval $(call digest,$(name),flow/$(name).tcl $(SETTINGS))))
 $(foreach name,eco eco_hold,$(eval $(call digest,$(name),flow/$(name).tcl flow/eco_procs.tcl $(SETTINGS))))
 
@@ -89,7 +90,10 @@ $(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(BUILD)/place.sum
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.sum
 	$(call stage,cts)
 
-$(BUILD)/hold.odb: $(BUILD)/cts.odb $(BUILD)/hold.sum
+$(BUILD)/scan_restitch.odb: $(BUILD)/cts.odb $(BUILD)/scan_restitch.sum
+	$(call stage,scan_restitch)
+
+$(BUILD)/hold.odb: $(BUILD)/scan_restitch.odb $(BUILD)/hold.sum
 	$(call stage,hold)
 
 $(BUILD)/global_route.odb: $(BUILD)/hold.odb $(BUILD)/global_route.sum

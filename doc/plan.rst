@@ -418,4 +418,8 @@ Scan
 
 Full scan in eight balanced chains, stitched by placement, with synchronous
 resets only. The project's own script swaps flip-flops for scan flip-flops
-and stitches the chains; shift runs at 200 MHz.
+and stitches the chains; shift runs at 200 MHz. Each chain takes a
+horizontal band of the core and snakes through it from the west, where the
+scan inputs are, to the east, where the scan outputs are. After the clock
+tree the chains are stitched again inside the same bands, leaf by leaf of the
+tree, so that most steps stay on one leaf and need no hold delay.

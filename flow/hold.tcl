@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage cts {slow fast}
+open_stage scan_restitch {slow fast}
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_stage hold_unrepaired

@@ -76,3 +76,10 @@ tree, so consecutive flip-flops often hang on different gated branches, and
 each step between a branch clocked early and one clocked late needs hold
 delay. Stitching the chains again after the tree, in the order of the
 gated branches, is the change this points to.
+
+That restitch is now the stage ``scan_restitch``, between the tree and hold
+repair. On run r3's clock tree database it cut the chain steps between two
+leaves from 10,022 to 2,254 of 15,883, and the traced chains stayed whole
+(``scripts/scan_shift.tcl``: 8 whole chains, no fault). It came after run r3
+was started, so no run has yet taken it through hold repair and routing, and
+the saving in hold buffers is not measured.
