@@ -2,10 +2,9 @@ First routed run
 ================
 
 Run r3 is ``make signoff`` in a clean clone of commit 99bfb3a, 8 threads:
-the RTL of the softmax pipeline change (commit 9ed39ce) and the whole flow
-from synthesis through the clock tree, hold repair, global and detailed
-routing, the two ECO stages, the final database and GDS, the views and the
-sign-off run.
+the RTL of the softmax pipeline change (commit 9ed39ce) and the flow from
+synthesis through the clock tree, hold repair and global routing into
+detailed routing, where it was stopped (below).
 
 Synthesis gave 82,399 cells, 15,891 of them scan flip-flops, so the
 floorplan made a core of 280.206 x 185.760 um inside a die of 282.366 x
@@ -66,8 +65,52 @@ run: 69 gate copies moved the bulk of the registers later (300 to 550 ps
 against 300 to 450) without removing the late tail, so the change was not
 kept.
 
-Detailed routing took about 40 minutes for its first pass alone, with 21,880
-violations at 90% of it, and some 31 GB of memory at 8 threads.
+Detailed routing did not finish. Each of its first three passes covered
+the whole die and took 41 to 54 minutes at 8 threads, with up to 42.5 GB of
+memory, and the violations fell slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+     - Peak memory (GB)
+   * - 0
+     - 36,853
+     - 41
+     - 38.0
+   * - 1
+     - 6,518
+     - 54
+     - 42.4
+   * - 2
+     - 5,017
+     - 43
+     - 42.5
+
+Almost all of them are on M2 and M3, and most are end-of-line keep-outs and
+spacing between wires that reach cell pins:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5017.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   EOL                  0    316      0     77      0     89      0      7      0      5      0
+   Metal Spacing       18    118      0    828      0    192      0     36      0     14      0
+   Short                0    232      9    176      0     82      0      9      1      6      0
+   eolKeepOut           0   1530      0    277      0    338      0     36      0     24      0
+
+At that rate the router would have needed several more hours, so the run was
+stopped in its fourth pass, and the ECO stages, GDS, views and the sign-off
+run of ``make signoff`` were not reached. M7 carried 15,278 um of the 873,133
+um of wire, and the global router had left M2 at 37% of its capacity; the
+pin layers are crowded while the upper ones stay nearly empty. Two causes
+can be acted on before the next run: the 11,187 hold buffers (10% of the
+cells, most of them on scan inputs, which the restitch below addresses), and
+the routing adjustment of 0.25 on every layer, which lets the global router
+load M2 and M3 up to the pin access that the detailed router then cannot
+find.
 
 Of the 11,187 hold buffers at global routing, 7,830 drive a scan input
 directly and 895 a data input; most of the other 2,462 sit inside chains

@@ -90,12 +90,12 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 15,640
      - `Clock tree and hold repair <c1_c2_clock_tree.rst>`_
    * - r3
-     - global routing (detailed routing running)
+     - detailed routing, stopped with 5,017 violations after its third pass
      - 101,541
-     - -84.0
+     - -84.0 (global routing)
      - -0.208
      -
      - 0
-     -
+     - 5,017 router violations
      - 15,323
      - `First routed run <r3_first_routing.rst>`_
