@@ -126,3 +126,8 @@ leaves from 10,022 to 2,254 of 15,883, and the traced chains stayed whole
 (``scripts/scan_shift.tcl``: 8 whole chains, no fault). It came after run r3
 was started, so no run has yet taken it through hold repair and routing, and
 the saving in hold buffers is not measured.
+
+``runs/layout.png`` is run r3's database at global routing, drawn by
+``scripts/layout_picture.py``: cell and SRAM outlines and the channel
+blockages, no wires. The clock buffers of the SRAMs and some hold buffers
+sit in the channels, whose blockages are soft.
