@@ -1,6 +1,7 @@
 # Scan chains stitched again after the clock tree, in the order of the leaves
 
 source flow/common.tcl
+set ::clock_tree_built 1
 open_stage cts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -144,5 +145,13 @@ foreach order $chains {
     incr chain
 }
 puts "scan_restitch: $traced flip-flops in $scan_chains chains; steps between leaves $crossings_before before, $crossings_after after, of $steps_before"
+
+# The step from one leaf to the next can be a long wire, so the new scan
+# nets get buffered where slew or load asks for it.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+repair_design -slew_margin 20
+detailed_placement
+check_placement -verbose
 
 write_db $build_dir/scan_restitch.odb

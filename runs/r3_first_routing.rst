@@ -123,9 +123,35 @@ gated branches, is the change this points to.
 That restitch is now the stage ``scan_restitch``, between the tree and hold
 repair. On run r3's clock tree database it cut the chain steps between two
 leaves from 10,022 to 2,254 of 15,883, and the traced chains stayed whole
-(``scripts/scan_shift.tcl``: 8 whole chains, no fault). It came after run r3
-was started, so no run has yet taken it through hold repair and routing, and
-the saving in hold buffers is not measured.
+(``scripts/scan_shift.tcl``: 8 whole chains, no fault). The first trial
+left the step from one leaf to the next unbuffered, and one scan net of
+46 fF slowed a functional path to -179.8 ps, so the stage now ends with
+``repair_design``. With that, hold repair on the same database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After hold repair
+     - Run r3
+     - With the restitch
+   * - endpoints failing hold before repair
+     - 9,980
+     - 4,283
+   * - cells
+     - 101,100
+     - 97,224
+   * - setup WNS (ps)
+     - -18.7
+     - -51.7
+   * - setup TNS (ns)
+     - -0.30
+     - -1.75
+
+The worst setup paths after the restitch run from core_clk registers into
+cfg_clk ones (``stream_in.frame_ready`` to ``csr.window_state``, -47.2 ps),
+which the two-corner hold repair pads for the false misses that the shared
+cfg_clk latency shows. It saves some 3,900 cells of routing load for a worse
+setup start, and no run has yet taken it through routing.
 
 ``runs/layout.png`` is run r3's database at global routing, drawn by
 ``scripts/layout_picture.py``: cell and SRAM outlines and the channel
