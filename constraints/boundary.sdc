@@ -52,12 +52,18 @@ set_output_delay {*}$core_side -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 
 # audio fabric: AXI4-Lite, interrupt and control reset
-set cfg_side [at_mean_arrival cfg_clk]
 set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
     s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready cfg_rst_n}]
 set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
-set_input_delay {*}$cfg_side -max 1000 $control_inputs
+if {[llength [get_clocks -quiet cfg_clk]]} {
+    set cfg_side [at_mean_arrival cfg_clk]
+    set_input_delay {*}$cfg_side -max 1000 $control_inputs
+    set_output_delay {*}$cfg_side -max 900 $control_outputs
+} else {
+    # The flow's hold view has no cfg_clk (see the functional constraints),
+    # so the budgets count from core_clk and only their hold side is kept.
+    set cfg_side [at_mean_arrival core_clk]
+}
 set_input_delay {*}$cfg_side -min 0 $control_inputs
-set_output_delay {*}$cfg_side -max 900 $control_outputs
 set_output_delay {*}$cfg_side -min 0 $control_outputs

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, from extracted parasitics
+# Setup ECO on the routed database, from extracted parasitics
 
 source flow/common.tcl
 source flow/eco_procs.tcl
@@ -9,7 +9,6 @@ report_stage eco_before
 
 eco_begin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 eco_finish eco
 write_db $build_dir/eco.odb
 

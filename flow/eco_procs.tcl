@@ -51,6 +51,7 @@ proc eco_finish {stage} {
 
     filler_placement $filler_cells
     global_connect
+    if {[dict size $touched] == 0} return
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     detailed_route \
         -droute_end_iter $droute_end_iteration -output_drc $report_dir/${stage}_drc.rpt -verbose 1

@@ -9,7 +9,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # M1 carries only cell pins; the reserved M7 tracks are obstructions from
 # the floorplan, so the router sees two thirds of M7.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing

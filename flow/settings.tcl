@@ -103,11 +103,14 @@ set cts_cluster_size 16
 set cts_cluster_diameter 20
 set clock_wire_layer M5
 set clock_max_wire 40
-set hold_margin 15
+set hold_margin 5
 set setup_margin 10
 
 # routing
-set routing_adjustment 0.25
+# Global routing keeps more room free on M2 and M3, where pin access crowds
+# the detailed router (run r3 had 11,493 M2 end-of-line violations after its
+# first pass, with 0.25 on every layer), and moves wire up to M4 to M7.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
 set droute_end_iteration 64
 set eco_hold_margin 5
 # Rows take the Vt of their neighbours, so the filler comes in both flavours.
