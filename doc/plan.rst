@@ -384,6 +384,18 @@ main tree. Each SRAM clock pin (25 fF) gets a buffer of its own on the leaf
 of its wrapper's command gate, so the SRAMs are clocked with the registers
 and not on a macro tree of their own.
 
+Hold is repaired on the placed database after the tree and again as an ECO
+on the routed one. Both sessions load the slow and the fast corner together,
+so that no hold buffer goes onto a path that lacks setup slack at the slow
+corner. In such a session OpenSTA gives a generated clock the slow corner's
+source latency at the fast corner as well, which would show false hold
+misses into the ``cfg_clk`` registers and hide real ones out of them. Both
+sessions therefore read the constraints in a hold view without ``cfg_clk``,
+in which its registers take ``core_clk`` through their gate. Every check
+between the two clocks is a same-edge check, so each hold requirement stays
+as it is. In the hold view the control port's budgets count from
+``core_clk`` and keep only their hold side.
+
 Floorplan
 ---------
 
