@@ -117,10 +117,21 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
     $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
+STREAM_GDS = $${PYTHON_EXE:-python3} scripts/stream_gds.py $(1) $(2) challis_tsvad \
+    $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) -- $(CELL_GDS) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
-	$${PYTHON_EXE:-python3} scripts/stream_gds.py $(BUILD)/final.def $@ challis_tsvad \
-	    $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	$(call STREAM_GDS,$(BUILD)/final.def,$@,$(LOGS)/gds.log)
 	@tail -n 1 $(LOGS)/gds.log
+
+# DEF and GDS of an earlier routed stage, for a sign-off run with
+# -D stage=NAME while the ECO stages go on
+$(BUILD)/%.def: $(BUILD)/%.odb
+	ODB=$< DEF=$@ $(OPENROAD) scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1 || { tail -n 20 $(LOGS)/$*_def.log; exit 1; }
+
+$(BUILD)/%.gds: $(BUILD)/%.def scripts/stream_gds.py
+	$(call STREAM_GDS,$<,$@,$(LOGS)/$*_gds.log)
+	@tail -n 1 $(LOGS)/$*_gds.log
 
 # Hand-off views, one session for each corner
 VIEWS := build/views
