@@ -20,7 +20,7 @@ define stage
 	@grep -E "^$(1)(:| took)" $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts scan_restitch hold global_route detail_route eco eco_hold final gds
+.PHONY: synth floorplan taps pdn scan global_place scan_stitch place cts scan_restitch hold global_route detail_route eco final gds
 .PHONY: ci-place check-floorplan clean-flow
 
 synth: $(BUILD)/synth.v
@@ -37,7 +37,6 @@ hold: $(BUILD)/hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
-eco_hold: $(BUILD)/eco_hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -57,7 +56,7 @@ $(eval $(call digest,synth,$(sort $(RTL)) flow/synth.tcl flow/abc_speed.script f
 $(eval $(call digest,floorplan,flow/floorplan.tcl $(SETTINGS)))
 $(foreach name,taps pdn scan_swap global_place scan_stitch place cts scan_restitch hold global_route detail_route final,\
     $(eval $(call digest,$(name),flow/$(name).tcl $(SETTINGS))))
-$(foreach name,eco eco_hold,$(eval $(call digest,$(name),flow/$(name).tcl flow/eco_procs.tcl $(SETTINGS))))
+$(eval $(call digest,eco,flow/eco.tcl flow/eco_procs.tcl $(SETTINGS)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
@@ -105,10 +104,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.sum
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.sum
 	$(call stage,eco)
 
-$(BUILD)/eco_hold.odb: $(BUILD)/eco.odb $(BUILD)/eco_hold.sum
-	$(call stage,eco_hold)
-
-$(BUILD)/final.odb: $(BUILD)/eco_hold.odb $(BUILD)/final.sum
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sum
 	$(call stage,final)
 
 # GDS from the final DEF, with the kit's cell layouts merged in
@@ -184,7 +180,7 @@ ci: model-check function ci-place early
 signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco_hold.spef || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef || status=1; \
 	exit $$status
 
 # layout picture for the README and runs/, from the latest placed database

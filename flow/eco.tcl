@@ -1,14 +1,21 @@
-# Setup ECO on the routed database, from extracted parasitics
+# Timing ECO on the routed database, from extracted parasitics
 
 source flow/common.tcl
 source flow/eco_procs.tcl
 set ::clock_tree_built 1
+set ::hold_view 1
 open_stage detail_route {slow fast}
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/detail_route.spef }
 report_stage eco_before
 
+# Setup and hold are repaired in the hold view, as in the hold stage, so both
+# corners can be loaded without the slow latency reaching the cfg_clk
+# registers at the fast corner. That view times paths between two cfg_clk
+# registers in one core_clk period, which only asks more of them, and leaves
+# the control port's setup budgets out, so sign-off judges those alone.
 eco_begin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 eco_finish eco
 write_db $build_dir/eco.odb
 

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage eco_hold
+open_stage eco
 
 global_connect
 check_placement -verbose
