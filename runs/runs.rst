@@ -99,3 +99,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 5,017 router violations
      - 15,323
      - `First routed run <r3_first_routing.rst>`_
+   * - r4
+     - detailed routing, pass 11 (4 violations after pass 10), still running at this record
+     - 93,684
+     - -33.0 (global routing)
+     - -0.129
+     - 4.8 (after hold repair, both corners, hold view)
+     - 0
+     - 4 router violations
+     - 14,728
+     - `Second routing run <r4_second_routing.rst>`_
