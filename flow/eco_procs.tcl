@@ -20,7 +20,7 @@ proc cell_state {} {
 # touches a new, resized or moved cell are routed again, then fillers go back
 # in ahead of detailed routing.
 proc eco_finish {stage} {
-    global eco_before report_dir signal_layers clock_layers droute_end_iteration filler_cells
+    global eco_before report_dir signal_layers clock_layers filler_cells
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -52,9 +52,13 @@ proc eco_finish {stage} {
     filler_placement $filler_cells
     global_connect
     if {[dict size $touched] == 0} return
+    # Every other net keeps its wires, so a few passes settle the new ones.
+    # After that the router's passes cover the whole die again for a handful
+    # of violations (4 to 35 minutes each in run r4), so the ECO stops at 10
+    # and leaves what is left to sign-off's DRC.
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     detailed_route \
-        -droute_end_iter $droute_end_iteration -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+        -droute_end_iter 10 -output_drc $report_dir/${stage}_drc.rpt -verbose 1
     check_placement -verbose
 }
 
