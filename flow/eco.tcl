@@ -5,7 +5,12 @@ source flow/eco_procs.tcl
 set ::clock_tree_built 1
 set ::hold_view 1
 open_stage detail_route {slow fast}
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/detail_route.spef }
+
+# The repair sees placement estimates. With the extracted parasitics read,
+# the resizer could not rebuild routed nets (RSZ-0074, then EST-0104 in run
+# r4). The figures before and after come from extraction, in the
+# detail_route stage's report and at the end of this one.
+estimate_parasitics -placement
 report_stage eco_before
 
 # Setup and hold are repaired in the hold view, as in the hold stage, so both

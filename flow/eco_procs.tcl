@@ -1,11 +1,10 @@
 # Procedures shared by the ECO stages
 
-# ECO on a routed database: fillers out, cells noted, incremental routing on
+# ECO on a routed database: fillers out, cells noted
 proc eco_begin {} {
     global eco_before
     remove_fillers
     set eco_before [cell_state]
-    global_route -start_incremental
 }
 
 proc cell_state {} {
@@ -20,7 +19,7 @@ proc cell_state {} {
 # touches a new, resized or moved cell are routed again, then fillers go back
 # in ahead of detailed routing.
 proc eco_finish {stage} {
-    global eco_before report_dir signal_layers clock_layers filler_cells
+    global eco_before report_dir signal_layers clock_layers routing_adjustments filler_cells
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -47,7 +46,16 @@ proc eco_finish {stage} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "$stage: [expr {[dict size $after] - [dict size $eco_before]}] cells added, [dict size $touched] nets to route again"
-    global_route -end_incremental
+
+    # Guides for the nets to route again. The incremental global router left
+    # the resizer without routes for some nets of the routed database
+    # (RSZ-0074 in run r4), so the guides come from a whole global route,
+    # which leaves the detailed wires alone.
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
 
     filler_placement $filler_cells
     global_connect

@@ -25,6 +25,19 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The control port answers OKAY (0) or SLVERR (2) and decodes addr[15:2]
+# (interface specification, registers), so these bits never change or are
+# never read.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are only OKAY and SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, and the port ignores the byte offset addr[1:0]"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
