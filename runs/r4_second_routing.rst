@@ -67,8 +67,8 @@ at the slow corner (``memory.pairs[3].macros[1].sram.macro`` to
 ``memory.read_data[163]``). The placement estimate had put that tail near
 590 ps, so the hold stage saw no miss there.
 
-Detailed routing converged this time, but slowly, and at the time of this
-record it had not ended. Its passes at 8 threads:
+Detailed routing ended with no violations after its eleventh pass, in
+18,417 s (5.1 hours) at 8 threads, with a peak of 40.8 GB:
 
 .. list-table::
    :header-rows: 1
@@ -97,21 +97,67 @@ record it had not ended. Its passes at 8 threads:
    * - 8 to 10
      - 4, 4, 4
      - 7, 5, 4
+   * - 11
+     - 0
+     - 21
 
-Peak memory was 40.8 GB. Pass 1 ran beside the CI trial and the own
-clock-tree check for part of its time, which explains some of its 70
-minutes. After pass 3 the router's "guides tiles" passes run mostly on one
-thread, and pass 11, the first "stubborn tiles" pass, covers the whole die
-again (20% in 7 minutes) for the last 4 violations. The pass limit of 64
-cannot be changed on a running router, so the run is left to end, and the
-ECO, GDS, views and sign-off stages had not been reached when this record
-was written.
+Pass 1 ran beside the CI trial and the own clock-tree check for part of its
+time, which explains some of its 70 minutes. From pass 5 the router's
+"guides tiles" passes run mostly on one thread, and pass 11, a "stubborn
+tiles" pass, covered the whole die again for the last 4 violations.
 
-Two things follow for the next run. First, the end of detailed routing
-needs a bound: the few violations left after pass 8 are cheaper to repair
-in the ECO stage's incremental route than in dozens of full passes, so
-``droute_end_iteration`` should stop the router once it has settled.
-Second, the clock tree is the root of most of the remaining timing work.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   detail_route: 238191 cells, 36565 um2 of cells, utilization 97.7%, WNS -7.0 ps, TNS -16 ps
+
+(The stage report counts filler and decap cells there; the design has
+93,684 cells and 55.7% utilization without them.)
+
+The ECO stage did not run to its end. The resizer stopped on the routed
+database three times: with the incremental global router started
+(RSZ-0074, "found route to 1 pins, expected 3"), with the extracted
+parasitics read and then placement estimates (EST-0104, "inconsistent
+parasitics state"), and with placement estimates alone (EST-0104 again).
+So no timing repair has been made after routing, and the final, GDS and
+views stages were not reached from ``make signoff``.
+
+Sign-off was run on the routed database itself (``make
+build/flow/detail_route.gds``, then ``signoff run -D stage=detail_route``,
+4 jobs). Placement, macros, grid, routing, LVS (traced connectivity, since
+the kit has no LVS deck), antenna (the kit has no rules), equivalence,
+crossings, parasitics, corners, power, the constraint checks, size, design,
+coverage and bench passed. The misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.007002 ns, sequencer.prob_index[5] to softmax.read_even[10]; 4 of 49855 endpoints miss
+   fail hold/func/SS: -0.090673 ns, scan_en to memory.read_data[172]/SE; 72 of 49855 endpoints miss
+   fail hold/func/FF: -0.052935 ns, scan_en to memory.read_data[172]/SE; 101 of 49855 endpoints miss
+   fail hold/shift/SS: -0.083547 ns, memory.pairs[2].macros[1].sram.macro/rd_out[33] to memory.read_data[161]/D
+   fail port_skew/func/SS/core_clk: 0.26652 ns (at most 0.04545), memory.read_data[137]/CLK at 0.5931, mean 0.3266
+   fail drop/VSS: 75.355 % (at most 2), 527 mV at memory.pairs[2].macros[1].sram.macro
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+   fail registers: 365 of 15902 registers' next states differ from the RTL: gru.chains[0].entry[1][0] ...
+
+The hold and port-skew misses all come back to the read-data registers,
+which the routed clock tree clocks at up to 637 ps at SS against 213 ps for
+the earliest register (own check ``clock_tree`` on this database: 424.2 ps
+of skew). The VSS drop is at the east SRAM of the W2 pair, whose ground pins
+reach the grid only through a thin path while its VDD pins are well joined.
+The register mismatch in the GRU's chains has not been traced yet.
+
+The project's own checks all pass on this database: scan shift through all
+8 chains (3,032 bits each), the four-state reset simulation, SLVT 0 of
+93,684 cells, the 1,471 reserved M7 tracks empty with 94,236 routed signal
+nets, and the stall and broadcast nets (worst slack 265.0 ps, largest
+fanout 11).
+
+Three things follow for the next run. First, the ECO needs a resizer set-up
+that works on a routed database. Second, the end of detailed routing could
+be bounded: the last 4 violations took four passes and 37 minutes. Third,
+the clock tree is the root of most of the remaining timing work.
 Core registers are clocked between 238 and 587 ps at SS (349 ps of skew,
 own check ``clock_tree`` on this run's global routing database), so hold
 needs buffers where the tree is late and setup loses the skew where it is

@@ -100,12 +100,12 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 15,323
      - `First routed run <r3_first_routing.rst>`_
    * - r4
-     - detailed routing, pass 11 (4 violations after pass 10), still running at this record
+     - detailed routing, no violations; the ECO stopped (EST-0104)
      - 93,684
-     - -33.0 (global routing)
-     - -0.129
-     - 4.8 (after hold repair, both corners, hold view)
+     - -7.0 (sign-off, routed)
+     - -0.016
+     - -52.9 at FF, -90.7 at SS (sign-off, routed)
      - 0
-     - 4 router violations
+     - 0 router violations
      - 14,728
      - `Second routing run <r4_second_routing.rst>`_
