@@ -141,6 +141,39 @@ coverage and bench passed. The misses:
    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
    fail registers: 365 of 15902 registers' next states differ from the RTL: gru.chains[0].entry[1][0] ...
 
+Worst slack by mode and corner in that run (ns), and its other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -0.007
+     - 0.136
+     - 0.202
+     - -0.091
+     - -0.069
+     - -0.053
+   * - shift
+     - 3.545
+     - 3.693
+     - 3.774
+     - -0.084
+     - -0.024
+     - -0.025
+
+.. code-block:: text
+
+   power_mw=71.857 (macros 51.1, clock 6.2, leakage 1.4) ir_drop_pct=75.355
+   clock_latency_ns=0.383 clock_skew_ns=0.396 port_skew_ns=0.267 clock_slew_ps=44.5
+   die_area_um2=53062 core_area_um2=52051 cell_area_um2=14728 wire_length_um=8.523e+05
+
 The hold and port-skew misses all come back to the read-data registers,
 which the routed clock tree clocks at up to 637 ps at SS against 213 ps for
 the earliest register (own check ``clock_tree`` on this database: 424.2 ps
