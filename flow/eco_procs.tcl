@@ -1,10 +1,16 @@
 # Procedures shared by the ECO stages
 
-# ECO on a routed database: fillers out, cells noted
+# ECO on a routed database: fillers out, cells noted, incremental global
+# routing on, with the layers and adjustments of the global_route stage
 proc eco_begin {} {
-    global eco_before
+    global eco_before signal_layers clock_layers routing_adjustments
     remove_fillers
     set eco_before [cell_state]
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
 }
 
 proc cell_state {} {
@@ -19,7 +25,7 @@ proc cell_state {} {
 # touches a new, resized or moved cell are routed again, then fillers go back
 # in ahead of detailed routing.
 proc eco_finish {stage} {
-    global eco_before report_dir signal_layers clock_layers routing_adjustments filler_cells
+    global eco_before report_dir signal_layers clock_layers filler_cells
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -47,19 +53,15 @@ proc eco_finish {stage} {
     }
     puts "$stage: [expr {[dict size $after] - [dict size $eco_before]}] cells added, [dict size $touched] nets to route again"
 
-    # Guides for the nets to route again. The incremental global router left
-    # the resizer without routes for some nets of the routed database
-    # (RSZ-0074 in run r4), so the guides come from a whole global route,
-    # which leaves the detailed wires alone.
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    foreach {layer adjustment} $routing_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 100
+    # Only the nets whose wires were destroyed get new guides. A whole global
+    # route here gave every net new guides, and the router then found
+    # 1,353,676 violations by 30% of its first pass (run r4).
+    global_route -end_incremental
 
     filler_placement $filler_cells
     global_connect
     if {[dict size $touched] == 0} return
+
     # Every other net keeps its wires, so a few passes settle the new ones.
     # After that the router's passes cover the whole die again for a handful
     # of violations (4 to 35 minutes each in run r4), so the ECO stops at 10

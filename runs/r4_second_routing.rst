@@ -120,8 +120,14 @@ database three times: with the incremental global router started
 (RSZ-0074, "found route to 1 pins, expected 3"), with the extracted
 parasitics read and then placement estimates (EST-0104, "inconsistent
 parasitics state"), and with placement estimates alone (EST-0104 again).
-So no timing repair has been made after routing, and the final, GDS and
-views stages were not reached from ``make signoff``.
+A fourth trial, with parasitics extracted in the ECO session itself, ran:
+setup showed no violation in that session, and hold repair took 769
+failing endpoints down to -8.1 ps with 162 buffers. Its route then took
+guides for every net from a whole global route, and the router counted
+1,353,676 violations by 30% of its first pass, 15 minutes in, so it was
+stopped. The stage now keeps the incremental global router for the nets
+that changed. No timing repair has therefore been made after routing, and
+the final, GDS and views stages were not reached from ``make signoff``.
 
 Sign-off was run on the routed database itself (``make
 build/flow/detail_route.gds``, then ``signoff run -D stage=detail_route``,

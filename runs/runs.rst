@@ -100,7 +100,7 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 15,323
      - `First routed run <r3_first_routing.rst>`_
    * - r4
-     - detailed routing, no violations; the ECO stopped (EST-0104)
+     - detailed routing, no violations; ECO not finished
      - 93,684
      - -7.0 (sign-off, routed)
      - -0.016
