@@ -55,8 +55,10 @@ proc eco_finish {stage} {
 
     # Only the nets whose wires were destroyed get new guides. A whole global
     # route here gave every net new guides, and the router then found
-    # 1,353,676 violations by 30% of its first pass (run r4).
-    global_route -end_incremental
+    # 1,353,676 violations by 30% of its first pass (run r4). The incremental
+    # router ends with some congestion (GRT-0116 on run r4's 307 nets), which
+    # is allowed, and the detailed router takes it from there.
+    global_route -end_incremental -allow_congestion
 
     filler_placement $filler_cells
     global_connect

@@ -126,7 +126,9 @@ failing endpoints down to -8.1 ps with 162 buffers. Its route then took
 guides for every net from a whole global route, and the router counted
 1,353,676 violations by 30% of its first pass, 15 minutes in, so it was
 stopped. The stage now keeps the incremental global router for the nets
-that changed. No timing repair has therefore been made after routing, and
+that changed. A last trial of that, up to the detailed route, passed the
+repair again and ended the incremental global route with some congestion
+(GRT-0116), which the stage now allows; its detailed route has not run. No timing repair has therefore been made after routing, and
 the final, GDS and views stages were not reached from ``make signoff``.
 
 Sign-off was run on the routed database itself (``make
