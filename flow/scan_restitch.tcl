@@ -133,10 +133,24 @@ foreach order $chains {
         set net [[$flop findITerm QN] getNet]
         set previous $flop
     }
+    # The port keeps the buffer that drives it alone, and only that buffer's
+    # input moves to the new end of the chain. Run r4 joined the ports to the
+    # last flip-flops' nets, and sign-off found scan_out[0] and scan_out[1]
+    # meeting logic with no buffer between.
     set output [$block findBTerm scan_out\[$chain\]]
-    set old [$output getNet]
-    $output disconnect
-    $output connect $net
+    set port_net [$output getNet]
+    set port_driver [$port_net getFirstOutput]
+    if {$port_driver ne "NULL" && [llength [$port_net getITerms]] == 1
+        && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+        set port_input [[$port_driver getInst] findITerm A]
+        set old [$port_input getNet]
+        $port_input disconnect
+        $port_input connect $net
+    } else {
+        set old $port_net
+        $output disconnect
+        $output connect $net
+    }
     foreach iterm [$old getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} { remove_unloaded $inst }
