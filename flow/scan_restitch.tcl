@@ -160,6 +160,40 @@ foreach order $chains {
 }
 puts "scan_restitch: $traced flip-flops in $scan_chains chains; steps between leaves $crossings_before before, $crossings_after after, of $steps_before"
 
+# scan-enable leaves over the fanout limit
+# Each clock gate clone of the tree stage joins the scan-enable leaf of its
+# registers, so some leaves grew past the limit of 32 (34 on run r5, which
+# shift mode saw and the functional repair did not, since scan_en is
+# constant there). Such a leaf gets a twin on the same parent net, which
+# takes the east half of its loads.
+set scan_enable_limit 32
+set split_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match scan_en_tree_0_* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $scan_enable_limit} continue
+    set master [$inst getMaster]
+    set twin [odb::dbInst_create $block $master [$inst getName]_split]
+    set twin_net [odb::dbNet_create $block [$inst getName]_split_out]
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set loads [lsort -integer -index 0 [lmap iterm $loads { list {*}[centre [$iterm getInst]] $iterm }]]
+    set east [lrange $loads [expr {[llength $loads] / 2}] end]
+    foreach load $east {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $twin_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $east { lindex $load 0 }]] / [llength $east]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $east { lindex $load 1 }]] / [llength $east]}]
+    $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    incr split_leaves
+}
+puts "scan_restitch: $split_leaves scan-enable leaves split for fanout"
+
 # The step from one leaf to the next can be a long wire, so the new scan
 # nets get buffered where slew or load asks for it.
 set_wire_rc -clock -layer $clock_wire_layer
