@@ -145,10 +145,12 @@ $(VIEWS)/challis_tsvad_ff.lib: $(BUILD)/final.odb flow/views.tcl
 	CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || { tail -n 20 $(LOGS)/views_fast.log; exit 1; }
 	@grep "^views:" $(LOGS)/views_fast.log
 
-# CI: the flow through the stitched global placement, then its gate and the floorplan check
-ci-place: $(BUILD)/scan_stitch.odb
+# CI: the flow through the stitched global placement and its gate, then the
+# floorplan check on the legal placement, since global placement still lets
+# cells overlap the SRAM channels
+ci-place: $(BUILD)/place.odb
 	$(call stage,ci_checks)
-	PLACED=$(BUILD)/scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+	PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/place.odb
 	PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
