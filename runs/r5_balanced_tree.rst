@@ -163,8 +163,38 @@ slack,clocks,electrical``, extraction of its own) found:
 
    figures: period_ns=0.909 setup_slack_ns=0.000969 hold_slack_ns=-0.004543
 
-Not yet run on run r5: the whole sign-off (IR drop, DRC, LVS, power and the
-function checks among them), the hand-off views and the project's own
-checks on the final database. The power grid fix was judged on run r4's
-routed database with its power (worst VSS drop 7.64 mV, 1.09%), not on run
-r5's.
+Whole sign-off
+--------------
+
+In the next session the views were written from run r5's final database
+(``make views``) and the whole sign-off ran on it with ``--record`` at
+``-j 8`` in 46 minutes (commit d4cf5e1's configuration), followed by
+``make checks`` on the final database and ``eco.spef``.
+
+.. code-block:: text
+
+   PASS  ir           drop/VDD 1.2203 % (at most 2), 8.54 mV at memory.read_gate.gate_17
+                      drop/VSS 1.1971 % (at most 2), 8.38 mV at memory.pairs[1].macros[0].sram.clock_buffer
+   PASS  power        73.65 mW on the run test=workload, mode func, corner TT
+   PASS  drc          ran 258 rules (111 of 551 windows)
+   PASS  lvs, routing (0 of 95827 nets open, 0 shorts), gatesim, rtl, equiv, mutants, coverage
+   SIGNOFF FAIL challis_tsvad (not signed off): 25 passed; failed: ir, rebuilt; open: slack, electrical
+
+The ir check failed only on its pending row, which still gave run r4e's
+75.35%: both rails now pass at 1.22% and 1.20%, so the grid fix stands on
+run r5's own routing and power. The rebuilt check failed because the
+committed views were run r4e's; run r5's views replace them. Slack and
+electrical are as in the look above. Every own check passes on the final
+database: SLVT 0 of 94,465 cells, no metal on the 1,471 reserved M7 tracks,
+stall and broadcast worst slack 146.8 ps with fanout 11, scan shift of
+3,032 bits through all eight chains, clock insertion 346.8 to 407.1 ps at
+SS (skew 60.3 ps), and the four-state reset run.
+
+The 15 slew pins all sit on nets with a cell in an SRAM channel. The
+channels had a soft blockage, and the placer and repair put 2,856 cells
+there (read multiplexer, read-data flip-flops, buffers). Such a net could
+not leave the channel on M4 between the two pin edges, so the router took
+it down the channel and under the SRAM row on M2 and M3; ``net2952`` runs
+about 150 um for a 45 um span. As placed, the worst of these pins had
+110.5 ps of slew, and after routing 381.7 ps. Run r6 keeps the channels
+empty.

@@ -120,12 +120,12 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 14,728
      - `ECO, final database and sign-off of run r4 <r4e_eco_signoff.rst>`_
    * - r5
-     - final database and GDS; sign-off of timing and electrical only
-     - 94,465 (global routing)
-     - met (sign-off, routed)
+     - final database, GDS, views, whole sign-off (25 pass; slack and electrical open)
+     - 94,465
+     - +1.0 (sign-off)
      - 0
-     - -4.5 at FF, +4.8 at SS (sign-off, routed)
+     - -4.5 at FF, +4.8 at SS (sign-off)
      - 0
-     - 0 router violations after 7 passes
-     - 14,763 (global routing)
+     - 0 router violations after 7 passes; sign-off DRC passes
+     - 14,763
      - `Balanced clock tree and fixed power grid <r5_balanced_tree.rst>`_
