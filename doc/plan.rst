@@ -429,7 +429,10 @@ directly, so a later netlist of slightly different area keeps the outline.
 
 The ten SRAMs form one row flush with the north core edge, in five pairs
 (W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel
-with a placement blockage. A fakeram_256x128 is 16.72 x 84 um with all its
+that takes no cells: it has a placement blockage and no rows. Its width is
+routing for the 534 pins on its two edges. When the channels could hold
+cells (run r5), nets of those cells were routed down the channel and under
+the SRAM row on M2 and M3 and broke the slew limit. A fakeram_256x128 is 16.72 x 84 um with all its
 pins on M4 at its left edge, and in the N orientation its clock, enable and
 address pins are at the top of that edge. The row is therefore placed upside
 down, the west macro of a pair in S and the east one in FS, so both pin edges
