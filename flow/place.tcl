@@ -19,10 +19,10 @@ repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
 # legal placement
 # Legalizing moves the cells that repair placed over a macro or in an SRAM
 # channel, so setup is repaired once more on the legal placement.
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 
