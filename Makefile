@@ -146,8 +146,7 @@ $(VIEWS)/challis_tsvad_ff.lib: $(BUILD)/final.odb flow/views.tcl
 	@grep "^views:" $(LOGS)/views_fast.log
 
 # CI: the flow through the stitched global placement and its gate, then the
-# floorplan check on the legal placement, since global placement still lets
-# cells overlap the SRAM channels
+# floorplan check on the legal placement
 ci-place: $(BUILD)/place.odb
 	$(call stage,ci_checks)
 	PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -429,11 +429,14 @@ directly, so a later netlist of slightly different area keeps the outline.
 
 The ten SRAMs form one row flush with the north core edge, in five pairs
 (W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel
-that takes no cells: it has a placement blockage and no rows. Its width is
-routing for the 534 pins on its two edges. When the channels could hold
-cells (run r5), nets of those cells were routed down the channel and under
-the SRAM row on M2 and M3 and broke the slew limit. A fakeram_256x128 is 16.72 x 84 um with all its
-pins on M4 at its left edge, and in the N orientation its clock, enable and
+with a soft placement blockage, which the placer and the repair commands do
+not honour: in run r5 the channels held 2,856 cells at the SRAM pins, among
+them part of the read multiplexer and many buffers. Some nets of those cells
+are routed down the channel and under the SRAM row on M2 and M3, and 15 of
+them broke the slew limit. Run r6 kept the channels empty and lost more than
+it gained (63 ps of setup on the SRAM reads, 63 slew misses), so the channels
+stay open to cells while the slew misses are open. A fakeram_256x128 is
+16.72 x 84 um with all its pins on M4 at its left edge, and in the N orientation its clock, enable and
 address pins are at the top of that edge. The row is therefore placed upside
 down, the west macro of a pair in S and the east one in FS, so both pin edges
 face the channel, with the control pins at the channel mouth next to the

@@ -33,7 +33,8 @@ set cfg_gate [$block findInst cfg_clock_gate.gate]
 set enable_box [[lindex [[$block findBTerm cfg_clk_en] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 $cfg_gate setLocation [$enable_box xMin] [expr {[$core yMin] + 2 * [[$cfg_gate getMaster] getHeight]}]
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
+
 # clock gates split by placement
 # A gate whose registers are many or spread is split into clones, each
 # placed at the centre of one local group of its registers and driving them
@@ -164,7 +165,8 @@ foreach inst $srams {
     $buffer setLocation $x [expr {[[$inst getBBox] yMin] - 2 * [$sram_master getHeight]}]
     $buffer setPlacementStatus PLACED
 }
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
+
 # clock root buffer
 # The builder puts its root buffer at the centre of the sinks, some 70 um
 # from the clock pin, and the pin's own driver would take that wire to a
@@ -181,7 +183,8 @@ foreach sink [pin_sinks $core_clock_net] {
 [$root_buffer findITerm Y] connect $tree_net
 $root_buffer setLocation [$port_box xMin] [expr {[$core yMin] + 2 * [$root_master getHeight]}]
 $root_buffer setPlacementStatus PLACED
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
+
 # tree
 # The cfg_clk gate comes off core_clk while the trees are built, so the main
 # tree does not balance its clock pin against the leaf gates, and goes back
@@ -324,7 +327,7 @@ while {$early > $step / 2} {
     if {$step <= 0} { error "a delay buffer ahead of the cfg_clk gate made it no later" }
 }
 puts [format "cts: %d delay buffers ahead of the cfg_clk gate, cfg_clk gates %.1f ps from the main tree's" $delays [expr {-$early}]]
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 write_db $build_dir/cts_tree.odb
 
 # constraints with the built tree
@@ -342,7 +345,7 @@ report_stage cts_unrepaired
 # every path into it that are not there.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

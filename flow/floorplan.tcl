@@ -97,14 +97,13 @@ dict for {pair index} $sram_pairs {
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
     }
-    # The channel takes no cells. Run r5 had a soft blockage here, and
-    # placement and repair put 2,856 cells in the channels (read multiplexer,
-    # read-data flip-flops, repair and hold buffers). Their nets could not
-    # use M4 between the two pin edges, so they left the channel on M2 and
-    # M3 under the row, and 15 of them ended over the 320 ps slew limit
-    # (worst 381.7 ps at SS after routing, 110.5 ps as placed).
-    odb::dbBlockage_create $block [expr {$pair_x + $sram_width}] $row_y \
-        [expr {$pair_x + $sram_width + $channel}] [lindex $core 3]
+    # The blockage is soft, so repair and hold buffers and some of the read
+    # multiplexer still sit at the SRAM pins. Run r6 kept the channels empty
+    # (hard blockage, no rows) and lost 63 ps of setup on the SRAM reads and
+    # gained slew misses, so the channels stay open to cells.
+    set blockage [odb::dbBlockage_create $block [expr {$pair_x + $sram_width}] $row_y \
+        [expr {$pair_x + $sram_width + $channel}] [lindex $core 3]]
+    $blockage setSoft
     incr pair_index
 }
 

@@ -9,13 +9,10 @@ set tie_hi [lrange $tie_cells 0 1]
 repair_tie_fanout -separation 0.5 [join $tie_lo /]
 repair_tie_fanout -separation 0.5 [join $tie_hi /]
 
-# Timing-driven, because the SRAM channels take no cells: placed for wire
-# length alone, the read multiplexer went to the free strip west of the SRAM
-# row, and select_macro to read_data missed setup by 80 ps after detailed
-# placement (37 ps after a second repair). Timing-driven, the same netlist
-# reached 0 ps at the place stage with 3,156 fewer cells, for 8 minutes of
-# global placement against 1.5.
-global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+# Timing-driven placement took 15 minutes against 1.5 and left the repaired
+# placement only 40 ps better, with 14% more cells: the worst paths lie
+# inside single units, so wire length is what placement can give.
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 write_db $build_dir/global_place.odb
 estimate_parasitics -placement

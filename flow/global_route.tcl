@@ -23,7 +23,7 @@ report_stage global_route_unrepaired
 # route's parasitics and the whole design is routed again after it.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repaired.rpt
 

@@ -20,7 +20,7 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -$port_hold_guard [all_inputs
 # control port's budgets count from core_clk here and its setup is not
 # watched.
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 check_placement -verbose
 
 write_db $build_dir/hold.odb

@@ -17,12 +17,7 @@ repair_tie_fanout -separation 0.5 [join [lrange $tie_cells 0 1] /]
 repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
 
 # legal placement
-# Legalizing moves the cells that repair placed over a macro or in an SRAM
-# channel, so setup is repaired once more on the legal placement.
-detailed_placement -max_displacement $legal_displacement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -199,7 +199,7 @@ puts "scan_restitch: $split_leaves scan-enable leaves split for fanout"
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_design -slew_margin 20
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 check_placement -verbose
 
 write_db $build_dir/scan_restitch.odb

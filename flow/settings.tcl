@@ -90,10 +90,6 @@ array set scan_enable_buffers {leaf BUFx6f_ASAP7_75t_L upper BUFx12f_ASAP7_75t_L
 # placement
 set place_density 0.60
 set max_utilization 70
-# Repair can put a buffer anywhere on a wire over the SRAM row, and the
-# SRAM channels have no rows, so the nearest legal site can lie the row's
-# height (84 um) away. The legalizer's default reach is 100 rows (27 um).
-set legal_displacement {100 90}
 
 # clock tree
 # LVT buffers, so the tree is fast and its insertion delay short
