@@ -2,7 +2,7 @@ SRAM channels kept empty
 ========================
 
 Run r6 is the first whole ``make signoff`` from a clean clone (commit
-9fa7a44, 8 threads). It carries the fixes for run r5's open sign-off items.
+a2fb901, 8 threads). It carries the fixes for run r5's open sign-off items.
 
 Causes and fixes
 ----------------
@@ -70,3 +70,130 @@ restitch now splits any leaf over 32 into two buffers on the same parent.
 The hold miss from ``scan_in[6]`` was on a path that the hold stage had
 repaired to its 15 ps margin, so the hold stage now gives the input ports
 15 ps more.
+
+The first clean run stopped in the scan restitch, where the legalizer could
+not place one repair buffer (``DPL-0036`` on ``wire10813``): repair had put
+it over the SRAM row, and with no rows in the channels the nearest site lay
+beyond the legalizer's default reach of 100 rows (27 um). Every stage now
+legalizes with a reach of 100 x 90 um, and run r6 started again from a clean
+clone of commit a2fb901.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run r5
+     - Run r6
+   * - global placement (s)
+     - 75
+     - 913 (timing-driven)
+   * - placed cells, WNS (ps)
+     - 86,887, +3.6
+     - 83,722, +0.4
+   * - WNS after the tree stage (ps)
+     - +11.4
+     - -136.1
+   * - scan-enable leaves split
+     -
+     - 2
+   * - hold buffers
+     - 5,284
+     - 5,275
+   * - cells, utilization at global routing
+     - 94,465, 55.8%
+     - 92,045, 54.9%
+   * - global routing overflow, wire length
+     - 0, 1.068 m
+     - 0, 1.150 m
+   * - setup WNS, TNS after global routing repair
+     - -7.1 ps, -0.007 ns
+     - -82.0 ps, -0.736 ns
+   * - detailed routing: passes, time, peak memory
+     - 7, 57 min, 36.8 GB
+     - 8, 72 min, 36.8 GB
+   * - ECO swaps to LVT (setup), to RVT (hold)
+     - 37, 1
+     - 350, 2
+
+After the tree the worst paths are the SRAM reads:
+``memory.pairs[4].macros[1].sram.macro`` to ``memory.read_data[159]``
+(-136.1 ps) and ``memory.select_macro[1]`` to ``memory.read_data[166]``.
+The register and SRAM clock arrivals are as balanced as in run r5 (SRAM
+clock pins 400.4 to 415.9 ps, read-data registers 380.9 to 406.3 ps, latest
+arrival with placement parasitics), so the loss is in the data path: the
+read multiplexer's two levels now sit apart, and one path has 225 ps in a
+single repeated wire between them. The global-routing repair reached
+-24.2 ps on the first route's parasitics and -82.0 ps after the whole design
+was routed again. A scratch trial of a second repair and a third route on
+the same database reached +10.7 ps before and -91.3 ps after that route, so
+it was not taken. The wire grows by 8% because nets now go round the
+channels.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole sign-off on the final database (46 minutes
+at ``-j 8``, no ``--record``):
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.063362 ns, memory.select_macro[1]$_DFF_P_/QN to
+                      memory.read_data[164]$_DFF_P_/D; 6 of 35043 endpoints miss, by 0.2703 ns in all
+   OPEN  electrical   slew/func/SS: 63 pins over; worst scan_en_tree_2_8/A 0.7442 ns (at most 0.32)
+   FAIL  rtl          1336 of 15877 registers' next states differ from the RTL
+   PASS  ir, drc, lvs, routing, power, gatesim, equiv, clocks, mutants, coverage
+   SIGNOFF FAIL challis_tsvad (not signed off): 24 passed; failed: rtl, rebuilt, record; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r5
+     - Run r6
+   * - setup WNS at SS (sign-off)
+     - +1.0 ps
+     - -63.4 ps (6 endpoints, func)
+   * - hold WNS (sign-off, worst corner)
+     - -4.5 ps at FF
+     - +5.1 ps
+   * - pins over 320 ps slew at SS, TT, FF
+     - 15, 2, 2
+     - 63, 42, 35
+   * - fanout over 32 (shift)
+     - 2
+     - 0
+   * - IR drop VDD, VSS
+     - 1.22%, 1.20%
+     - 1.03%, 1.09%
+   * - power at TT
+     - 73.65 mW
+     - 73.77 mW
+   * - routed wire (sign-off)
+     - 0.855 m
+     - 0.960 m
+   * - stall and broadcast worst slack
+     - 146.8 ps
+     - 81.8 ps
+
+The input hold guard and the scan-enable split did what they were for:
+hold is met at every corner and mode, and no driver is over 32 loads. The
+empty channels did not. With no room at the SRAM pins, placement put part
+of the read multiplexer and its buffers in the strips west and east of the
+SRAM row, so their nets cross the die: ``_115216_`` at (29.6, 170.1) um
+drives ``wire10570`` at (98.7, 101.8), and ``place8239`` at (22.7, 135.3)
+drives ``place8238`` at (103.6, 98.3). The worst slew pin is the input of
+a scan-enable tree buffer in the east strip, ``scan_en_tree_2_8`` at
+(250.9, 178.7), whose driver at (130.3, 100.2) feeds nine buffers over
+the die (744.2 ps). The read paths lost 63 ps. The RTL
+comparison reported 1,336 registers (``requant.step[0]``,
+``gru.input_band[0]`` among them) as unmatched or differing, though
+gate-level simulation and equivalence passed and the same registers exist
+in the netlist by name; run r5 had none. The cause was not found. The
+rebuilt check compared run r6's views with run r5's committed ones, and
+the record check its figures with run r5's, so both failed as expected.
+
+The placement scripts went back to run r5's in the next commit; the
+scan-enable split and the input hold guard stay.

@@ -129,3 +129,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 7 passes; sign-off DRC passes
      - 14,763
      - `Balanced clock tree and fixed power grid <r5_balanced_tree.rst>`_
+   * - r6
+     - whole ``make signoff`` from a clean clone, SRAM channels empty (24 pass; slack, electrical open; rtl failed)
+     - 92,045
+     - -63.4 (sign-off)
+     - -0.270
+     - +5.1 (sign-off)
+     - 0
+     - 0 router violations after 8 passes; sign-off DRC passes
+     - 14,422
+     - `SRAM channels kept empty <r6_channel_keepout.rst>`_
