@@ -195,5 +195,12 @@ in the netlist by name; run r5 had none. The cause was not found. The
 rebuilt check compared run r6's views with run r5's committed ones, and
 the record check its figures with run r5's, so both failed as expected.
 
+Every own check passed on run r6's final database: SLVT 0 of 92,045 cells,
+no metal on the 1,471 reserved M7 tracks, stall and broadcast worst slack
+81.8 ps with fanout 13, scan shift of 3,032 bits through all eight chains,
+clock insertion 355.1 to 419.1 ps at SS (skew 64.0 ps), and the four-state
+reset run. The whole ``make signoff`` took 3 hours 9 minutes and failed, as
+it must while sign-off fails.
+
 The placement scripts went back to run r5's in the next commit; the
 scan-enable split and the input hold guard stay.
