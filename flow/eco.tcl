@@ -22,6 +22,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# slew on the routed wires
+# Global routing repairs slew on its own estimate of the wires, and run r5's
+# detailed route left 15 pins over the library's 320 ps at SS, on long read
+# multiplexer nets. The RVT driver of each net with a pin over 90% of the
+# limit goes to LVT, which has the same footprint and a stronger output, so
+# this comes before the hold swaps and they see its delays.
+set eco_slew_limit 288
+sta::find_delays
+set slew_drivers 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L twin]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $eco_slew_limit && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        replace_cell [$inst getName] $twin
+        incr slew_drivers
+    }
+}
+puts "eco: $slew_drivers drivers to LVT for slew over $eco_slew_limit ps"
+
 # Each round reads the pins of the failing paths first, then their slacks,
 # then makes the swaps, because a slack query or a swap invalidates the
 # paths found before it. A hold path gives up one cell a round, the one with
@@ -86,10 +113,9 @@ set to_lvt [swap_rounds max 0 R L]
 incr to_rvt [swap_rounds min $eco_hold_margin L R]
 puts "eco: $to_rvt cells to RVT for hold, $to_lvt to LVT for setup"
 
-# slew
-# A slowed cell whose output or any load now sees more than 90% of the
-# library's 320 ps goes back to LVT.
-set eco_slew_limit 288
+# slew after the swaps
+# A slowed cell whose output or any load now sees more than the slew limit
+# above goes back to LVT.
 set restored 0
 sta::find_delays
 foreach inst [[ord::get_db_block] getInsts] {
@@ -109,6 +135,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "eco: $restored slowed cells back to LVT for slew"
+sta::find_delays
+puts "eco: [sta::max_slew_violation_count] pins over the library's slew limit after the swaps"
 
 # The swaps go to a list that the final stage applies to the routed
 # database, because extraction drops the router's patches from the database
