@@ -112,8 +112,8 @@ constraints, so ``scan_en`` is held low in them.
 
 The abstract and the two timing models are also kept in ``views/``, where
 sign-off checks that they equal the ones just built. Those in ``views/``
-come from run r4e, which is not signed off (run record "ECO, final database
-and sign-off of run r4").
+come from run r7, which is not signed off (run record "Repair on
+incremental routes").
 
 .. list-table::
    :header-rows: 1

@@ -409,10 +409,20 @@ repaired too. Every check between the two clocks is a same-edge check, so
 each hold requirement stays as it is. In the hold view the control port's
 budgets count from ``core_clk`` and keep only their hold side.
 
+Global routing repairs slew and setup on its own routes. After the first
+route, design repair and then timing repair each run on the wires of the
+route before them, and only the nets that a repair changed are routed again
+incrementally, so a repair is judged on the wires it will get. Two such
+rounds are run. A whole second route after the repair would move nets that
+were never repaired, and the read multiplexer nets in the SRAM channels
+then take new detours (run r7's trials: 9 slew misses and -171 ps with a
+whole second route, 2 and +10.1 ps with two incremental rounds).
+
 The ECO on the routed database swaps cells between LVT and RVT, which have
-the same size and pins, so it moves no cell and changes no wire. Cells on a
-failing hold path go to RVT where 20 ps of setup slack stays at their
-output, and cells on a failing setup path go to LVT. A detailed route after
+the same size and pins, so it moves no cell and changes no wire. The RVT
+driver of any net with a pin over 90% of the slew limit goes to LVT first.
+Cells on a failing hold path then go to RVT where 20 ps of setup slack
+stays at their output, and cells on a failing setup path go to LVT. A detailed route after
 placement changes is not an option on this machine: the one tried on run
 r4 grew past 45 GB within the first quarter of its first pass.
 
@@ -435,7 +445,8 @@ them part of the read multiplexer and many buffers. Some nets of those cells
 are routed down the channel and under the SRAM row on M2 and M3, and 15 of
 them broke the slew limit. Run r6 kept the channels empty and lost more than
 it gained (63 ps of setup on the SRAM reads, 63 slew misses), so the channels
-stay open to cells while the slew misses are open. A fakeram_256x128 is
+stay open to cells. Repairing on incremental routes at global routing
+brought the misses down to one pin in run r7. A fakeram_256x128 is
 16.72 x 84 um with all its pins on M4 at its left edge, and in the N orientation its clock, enable and
 address pins are at the top of that edge. The row is therefore placed upside
 down, the west macro of a pair in S and the east one in FS, so both pin edges

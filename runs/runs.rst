@@ -139,3 +139,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 8 passes; sign-off DRC passes
      - 14,422
      - `SRAM channels kept empty <r6_channel_keepout.rst>`_
+   * - r7
+     - whole sign-off, repair on incremental routes (27 pass; electrical open, 1 slew pin)
+     - 94,780
+     - +0.4 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
+     - 0
+     - 0 router violations after 7 passes; sign-off DRC passes
+     - 14,798
+     - `Repair on incremental routes <r7_incremental_repair.rst>`_
