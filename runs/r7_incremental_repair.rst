@@ -171,3 +171,12 @@ in steps, with pauses between them, not as one ``make signoff``.
 
 The slack row is gone from the pending list, and the electrical row now
 holds the one slew pin. The views in ``views/`` are run r7's.
+
+With the views and the pending list updated, the whole sign-off ran again
+on the same database with ``--record`` (46 minutes at ``-j 8``), and
+``runs/signoff.csv`` now holds run r7's figures:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+   SIGNOFF OPEN challis_tsvad (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
