@@ -103,7 +103,10 @@ The one pin left, ``wire9689/A``, is on a net whose driver is already LVT
 (``_115301_``, an AO222x2 of the read multiplexer at (100.9, 179.6) um in
 the W1 channel). Its load, a BUFx10 at (137.3, 144.5) um, is 71 um away,
 but the route runs about 227 um, mostly on M5 to M7 over the SRAM row. The
-ECO cannot move the cell or the wire.
+ECO cannot move the cell or the wire. A scratch probe on the final database
+with the ECO's parasitics made the driver SLVT (375.0 ps, no change) and
+then the load LVT (375.5 ps), so the wire's own resistance and capacitance
+set this slew, and only a new route or a buffer on the net can fix it.
 
 Sign-off
 --------
