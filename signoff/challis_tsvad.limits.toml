@@ -60,3 +60,8 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1600
+
+# the outline fixed at RTL freeze: 282.366 x 187.920 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53100
