@@ -80,16 +80,24 @@ First review
      - Each reset is captured by a register at its pin and the readies are
        gated by that register; no combinational path runs from an input to
        an output.
-     - sign-off timing (slack, port budgets); not yet run on a routed
-       database, run r3 is the first
+     - Sign-off of run r7 on its routed database. Setup is met by +0.4 ps
+       at SS and hold by +5.7 ps at FF over every path, the port budgets
+       included. The worst output is ``scan_out[7]`` at +32.3 ps, and the
+       skew at the 193 core_clk port registers is 16.1 ps against 45.5 ps
+       at SS.
    * - R8
      - In the N orientation the SRAM control pins sat 84 um up a blocked
        channel: about 95 ps of clock stub and no room for hold buffers.
      - serious
      - The SRAMs are placed S and FS, control pins at the channel mouth.
-     - CI floorplan check (orientations), passing; sign-off clock and slack
-       checks, not yet run on a routed database. Each SRAM clock pin now has
-       a buffer of its own on its command gate's leaf (run r3).
+     - CI floorplan check (S and FS), which passes on run r7's placement.
+       The sign-off of run r7 passes its clocks and slack checks, and the
+       SRAM clocks arrive at 371.9 to 387.0 ps at SS (``make
+       clock_tree``). On run r7's final database the SRAM clock pins see at
+       most 44.4 ps of slew at SS, and the SRAM paths keep +127.4 ps into
+       the macros and +23.8 ps out of them at SS, estimates on the typical
+       SRAM view. Each SRAM clock pin has a buffer of its own on its command
+       gate's leaf (run r3).
    * - R9
      - The schedule undercounted the 32-value holding drains.
      - minor
@@ -115,15 +123,20 @@ First review
      - minor
      - Kept, because it is stricter. The power figures say how SRAM power is
        counted.
-     - sign-off power and IR drop; not yet run on a routed database
+     - Sign-off of run r7: 73.68 mW on the workload at TT, of which the ten
+       SRAMs take 51.10 mW (31.10 mW from their Liberty and 20 mW added), and
+       a static IR drop of 1.33% on VDD and 1.25% on VSS against 2%.
    * - R13
      - The stall and broadcast report was to show fanout within the limits,
        but no fanout limit was set.
      - minor
      - A max fanout of 32 in the SDC and in the limits.
-     - own check ``stall_broadcast`` on run r3's global routing: largest
-       fanout 11, worst slack 254.2 ps; the sign-off electrical check is not
-       yet run on a routed database
+     - Sign-off of run r7, whose electrical check finds the largest fanout
+       at 25 in the functional mode and 32 in shift, within 32 at every
+       corner. Own check ``stall_broadcast`` on run r7's final database at
+       SS: worst slack 145.0 ps, largest fanout 11, arrival spread 288.5 ps
+       over the 32 lanes for the stall, 196.0 ps for the broadcast and
+       146.5 ps over the ten SRAM enables.
 
 Second review
 -------------

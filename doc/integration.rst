@@ -1,36 +1,123 @@
 Integration notes
 =================
 
-Challis-TSVAD is one flat hard block, placed once per chip beside the DSP
-cluster. These notes say what the chip around it must provide and what it can
-rely on. Ports and registers are in *Challis-TSVAD interface*; figures from
-layout are in the README with the run that made them.
+Challis-TSVAD is a flat hard block of 282.366 x 187.920 um, placed once per
+chip beside the DSP cluster. It holds ten fakeram_256x128 SRAMs and about
+95,000 standard cells (94,780 in run r7) and runs on the cluster's 1.1 GHz
+clock. These notes give what the chip around it must provide and what it
+can rely on. What is seen at the ports and registers is specified in
+*Challis-TSVAD interface*.
+
+The figures from layout come from run r7, the best routed database so far
+(scripts of commit f48a765). Run r7 is not signed off, because one pin is
+over the slew limit (run record "Repair on incremental routes"). A later
+closing run will replace its figures. Each figure names its run, and most of
+them stand in the tables below, so that they can be replaced row by row.
 
 Clocks
 ------
 
-``core_clk`` is the DSP cluster's clock, 909 ps at the slow corner. It enters
-at the centre of the south edge. The control port runs on cfg_clk, which the
-block makes from ``core_clk`` with a clock gate enabled by ``cfg_clk_en``.
-The SoC clock controller must drive ``cfg_clk_en`` high in the core_clk
-cycle before each rising edge of its own divided clock for the audio fabric,
-so that the block's cfg_clk and the fabric's are in phase. The fabric's
-AXI4-Lite master must be clocked by that divided clock.
+``core_clk`` is the DSP cluster's clock, 909 ps at the slow corner
+(SS, 0.63 V, 100 C). It enters on M5 at the centre of the south edge. The
+control port runs on cfg_clk, which the block makes from ``core_clk`` with
+a clock gate enabled by ``cfg_clk_en``. The SoC clock controller must drive
+``cfg_clk_en`` high in the core_clk cycle before each rising edge of the
+audio fabric's divided clock and low in the other cycle (1, 0, 1, 0 ...)
+whenever ``core_clk`` runs. The block's cfg_clk then rises with the fabric's
+clock and is high for half a core_clk period. The fabric's AXI4-Lite master
+must be clocked by that divided clock. The constraints and the testbench
+assume this pattern only. ``cfg_clk_en`` has the stream budget of 360 ps, so
+it keeps only 549 ps of the cycle inside the block, and its clock gate sits
+beside the pin at the head of the cfg_clk branch.
 
-In the sign-off constraints, cfg_clk is a generated clock on the gate's
-output with edges 1, 2 and 5 of ``core_clk``. Paths between the two clocks
-are ordinary timed paths; there are no clock groups and no false paths.
+The constraints state cfg_clk as a generated clock on the gate's output with
+edges 1, 2 and 5 of ``core_clk``. Paths between the two clocks are ordinary
+timed paths, with no clock groups and no false paths.
 
-In scan shift mode (``scan_en`` high) every clock gate is open and the whole
-block shifts on ``core_clk`` at 200 MHz.
+Both clocks come out of one tree inside the block. The port budgets below
+count from the mean clock arrival at the block's registers, so the top must
+balance the clock of its own launching and capturing registers against
+``core_clk`` at the pin plus this latency.
 
-The functional constraints hold ``scan_en`` low, as the test controller does
-in operation. Its rise and fall between shift and capture are timed in the
-shift mode at the shift rate, so the controller must leave at least one
-shift period between changing ``scan_en`` and the next ``core_clk`` edge.
+.. list-table::
+   :header-rows: 1
 
-Port budgets
-------------
+   * - Clock figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk`` mean arrival at the registers
+     - 343.6 ps
+     - 253.5 ps
+     - 204.5 ps
+     - r7, sign-off clocks
+   * - cfg_clk mean arrival at the registers
+     - 352.7 ps
+     - 256.1 ps
+     - 202.9 ps
+     - r7, sign-off clocks
+   * - ``core_clk`` insertion over every sink
+     - 346.5 to 399.6 ps
+     -
+     - 203.4 to 243.3 ps
+     - r7, ``make clock_tree``
+   * - skew at the 193 core_clk port registers (limit 45.5 ps)
+     - 16.1 ps
+     - 12.4 ps
+     - 12.6 ps
+     - r7, sign-off clocks
+   * - skew at the 106 cfg_clk port registers (limit 90.9 ps)
+     - 9.5 ps
+     - 8.1 ps
+     - 7.5 ps
+     - r7, sign-off clocks
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is captured by a
+register at its pin. Their minimum lengths come from *Challis-TSVAD
+interface*, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Edge
+     - Minimum length
+     - Input budget
+   * - ``rst_n``
+     - core_clk
+     - south
+     - 8 core_clk cycles
+     - 360 ps
+   * - ``cfg_rst_n``
+     - cfg_clk
+     - west
+     - 4 cfg_clk cycles
+     - 1,000 ps
+
+Because the resets are synchronous, ``core_clk`` must run and
+``cfg_clk_en`` must alternate for the whole length of each reset. At
+power-up both resets must be applied. ``rst_n`` clears the engine, both
+FIFOs, the GRU state and the ring of recent frames, and keeps the registers
+and every SRAM. ``cfg_rst_n`` clears the registers and lets a running frame
+finish. The SRAMs power up with unknown contents, so software must load them
+through the memory window before it enables the engine.
+
+Ports and budgets
+-----------------
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with
+5 fF, in both modes, and the budgets and the slack figures below assume that
+driver and load. The constraints also set a maximum fanout of 32. Each input
+is captured by a register near its pin and each output comes from a
+register, except the readies and ``m_axis_tvalid``, which are ANDed with the
+registered reset. No combinational path runs from an input to an output.
+Every minimum delay is 0 ps, so hold counts from the same mean clock
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -40,34 +127,231 @@ Port budgets
      - Clock
      - Input delay
      - Output delay
+     - Worst setup slack at SS (run r7)
    * - ``s_axis_*``, ``m_axis_*``, ``rst_n``, ``cfg_clk_en``
      - south
      - core_clk
      - 360 ps
      - 400 ps
+     - inputs +25.6 ps, outputs +88.0 ps
    * - ``s_axil_*``, ``irq``, ``cfg_rst_n``
      - west
      - cfg_clk
      - 1,000 ps
      - 900 ps
+     - inputs +448.3 ps, outputs +555.0 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - core_clk
+     - 360 ps
+     - 400 ps
+     - inputs +244.4 ps, outputs +32.3 ps
+   * - ``scan_en``
+     - south
+     - core_clk
+     - 100 ps
+     -
+     - +3,983.6 ps in the shift mode
 
-Delays count from the mean clock arrival at the block's port registers. The
-sign-off drives every input with BUFx2_ASAP7_75t_R and loads every output
-with 5 fF. No combinational path runs from an input to an output.
+The slack column was read with OpenROAD on run r7's final database with its
+ECO parasitics and the sign-off constraints, in the functional mode and, for
+``scan_en``, in the shift mode. The sign-off of run r7 met setup (+0.4 ps at
+SS) and hold (+5.7 ps at FF) over every path, the ports included, and its
+worst output hold is +44.1 ps at FF.
 
-Resets
-------
+Scan
+----
 
-Both resets are synchronous and active low. Their minimum lengths are 8
-core_clk cycles for ``rst_n`` and 4 cfg_clk cycles for ``cfg_rst_n``.
-``rst_n`` clears the engine, both FIFOs, the GRU state and the ring of recent
-frames, and keeps the registers and every SRAM. ``cfg_rst_n`` clears the
-registers and lets a running frame finish. At power-up both must be applied,
-and the SRAMs must be loaded through the memory window before the engine is
-enabled.
+Full scan runs in eight chains, from ``scan_in[N]`` to ``scan_out[N]``, and
+shifts at 200 MHz (5 ns). The test controller must hold ``scan_en`` high for
+the whole shift, which selects the scan input of every flip-flop and opens
+every clock gate. ``scan_en`` must come from a register of the controller at
+the block edge (input delay 100 ps), because its tree reaches about 15,900
+flip-flops and every clock gate. Its rise and fall between shift and capture
+are timed only at the shift rate, so the controller must leave at least one
+shift period between changing ``scan_en`` and the next ``core_clk`` edge.
+Capture at the functional rate right after a change of ``scan_en`` is not
+timed. The functional constraints and the timing models hold ``scan_en``
+low.
 
-Software
---------
+The ASAP7 scan flip-flop has only an inverted output, so each stage inverts
+and a chain of odd length returns its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length (run r7)
+     - Returns its input
+   * - 0, 1, 3, 4, 6
+     - 1,986
+     - as shifted in
+   * - 2, 5, 7
+     - 1,987
+     - inverted
+
+The scan shift simulation (``make scan_shift``) traced these chains in run
+r7's final database, 15,891 flip-flops in all, and shifted 3,032 bits
+through every chain with none wrong.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 follow the rails, M5 and M6 carry straps, M7 carries risers, and
+M8 (east to west) and M9 (north to south) carry the block's grid. The pins
+are the block's M9 straps, 13 for each rail. The top's VDD and VSS straps
+must land on every one of them, as M9 straps on the same x positions and of
+the same width, or as vias from the layer above. The sign-off drop below
+assumes an ideal supply on all 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 pin x from the die origin (k = 0 to 12)
+     - Width
+     - Pitch
+     - y
+     - Run
+   * - VSS
+     - 5.280 + 21.6 k to 6.880 + 21.6 k um
+     - 1.6 um
+     - 21.6 um
+     - 1.071 to 186.849 um
+     - r7, database and LEF
+   * - VDD
+     - 7.880 + 21.6 k to 9.480 + 21.6 k um
+     - 1.6 um
+     - 21.6 um
+     - 1.071 to 186.849 um
+     - r7, database and LEF
+
+The static IR drop limit is 2% per rail. Drops at the two levels add, so the
+2% is shared between the block and the top, and the top's grid may drop at
+the block's M9 pins no more than the block leaves. The sign-off computes the
+drop at 0.70 V (TT) with the block's workload power of 73.68 mW, about
+105 mA, with each SRAM counted as described under "Power".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Limit
+     - Left for the top at the pins
+     - Run
+   * - VDD
+     - 1.33% (9.29 mV)
+     - 2% (14.0 mV)
+     - 0.67% (4.7 mV)
+     - r7, sign-off ir
+   * - VSS
+     - 1.25% (8.77 mV)
+     - 2% (14.0 mV)
+     - 0.75% (5.2 mV)
+     - r7, sign-off ir
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track over the block is kept empty for the audio-fabric buses
+that cross it. The tracks lie at x = 0.016 + 0.192 k um from the die origin,
+k = 0 to 1,470, and run the full height of the die. In run r7 none of the
+1,471 tracks carries any metal of the block, and no signal of the block runs
+above M7 (``make m7_tracks``). The block's own M7 signal wires and supply
+risers use the tracks between them and keep the minimum spacing to them.
+
+The top may route minimum-width M7 wires along these tracks across the
+block. A wider wire would break the spacing to the block's M7 beside it. The
+top can place no via on a reserved track over the block, because M6 below
+and M8 above belong to the block.
+
+Keep-outs and pins
+------------------
+
+The top places no cell inside the outline and routes nothing over it except
+on the reserved M7 tracks and on the M9 supply pins. Everything else from M1
+to M9 is the block's.
+
+The pin sides and layers are fixed by the floorplan: the south edge faces
+the DSP cluster and the west edge the audio fabric. Each group is placed
+within its span along its edge, and the pin placer may move pins inside the
+span from one run to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Allowed span
+     - Pin centres in run r7
+   * - ``scan_in[7:0]``
+     - south, M5
+     - 5% to 15% of the width
+     - x = 14.172 to 14.844 um
+   * - ``s_axis_*``
+     - south, M5
+     - 15% to 47%
+     - x = 126.300 to 132.636 um
+   * - ``scan_en``, ``core_clk``, ``rst_n``, ``cfg_clk_en``
+     - south, M5
+     - 47% to 53% (``core_clk`` at the centre)
+     - x = 141.084 to 141.372 um (``core_clk`` 141.180 um)
+   * - ``m_axis_*``
+     - south, M5
+     - 53% to 85%
+     - x = 149.724 to 156.060 um
+   * - ``scan_out[7:0]``
+     - south, M5
+     - 85% to 95%
+     - x = 240.060 to 240.732 um
+   * - ``s_axil_*``, ``irq``, ``cfg_rst_n``
+     - west, M4
+     - 5% to 45% of the height
+     - y = 73.500 to 84.540 um
+
+Timing models and their limits
+------------------------------
+
+The Liberty models are written with OpenROAD's ``write_timing_model`` from
+the final database, in one session for each corner, with the functional
+constraints. They leave the input driver out, since the top adds its own,
+and they hold ``scan_en`` low, so the shift mode must be timed on the
+netlist with the shift constraints. Their limits are these:
+
+- The fakeram_256x128 Liberty is typical only. The project's constraints
+  derate its delays by 10%, and every figure of a path through an SRAM is an
+  estimate.
+- The kit's extraction rules hold one RC set, so the parasitics of the SS and
+  FF views are the same nominal ones, and the corners differ only in the
+  cells.
+- In run r7's models none of the 116 pins of the control port (AXI4-Lite,
+  ``irq`` and ``cfg_rst_n``) has a setup, hold or clock-to-output arc, and
+  neither has ``scan_in[6]``, whose first flip-flop is a control register.
+  Every one of these pins is on a cfg_clk register, and the models carry no
+  path of that generated clock. Until they do, the top must time the control
+  port on the netlist with the parasitics and the constraints.
+
+Power
+-----
+
+On the sustained workload (bench run ``workload``, frames back to back at
+1,462 cycles each) the sign-off counts 73.68 mW at TT (run r7). Of this,
+51.10 mW is in the ten SRAMs: 31.10 mW from the fakeram Liberty, which is
+typical only, and 20 mW that the sign-off adds, 2 mW for each SRAM on top of
+its Liberty power. The logic takes the other 22.59 mW, of which 7.92 mW is
+in the clock network. Leakage is 1.38 mW, and 1.29 mW of it comes from the
+SRAMs' Liberty. The activity comes from a run without cell delays, so glitch
+power is left out. The block runs each hop in a burst of about 1.3 us and
+then idles behind its enable, and its idle power between hops has not been
+measured.
+
+Memories and software
+---------------------
+
+The design relies on SRAM macros that keep their read data while their
+enable is low, as compiled SRAMs do, and the stall depends on it. The
+project's simulation model of the macro behaves so.
 
 A typical start is:
 
@@ -78,65 +362,57 @@ A typical start is:
 #. Set IRQ_ENABLE as needed and write CTRL.ENABLE = 1.
 
 Frames then flow without software. To change weights or enrollment slots,
-clear CTRL.ENABLE, wait for STATUS.IDLE, write the rows, and enable again.
-Window accesses while the engine is enabled or busy are answered SLVERR and
-change nothing.
-
-Memories
---------
-
-The ten SRAMs are fakeram_256x128 macros. The design relies on a macro that
-keeps its read data while its enable is low, as compiled SRAMs do; the
-stall depends on it. The project's simulation model of the macro behaves so.
-Its power in the sign-off counts 2 mW for each SRAM on top of the power that
-its Liberty view gives.
-
-Physical
---------
-
-Signals use M1 to M7 and the power grid M8 and M9, with pins on M9. Every
-third M7 track over the block (x = 0.016 + 0.192 k um from the die origin)
-is kept empty for audio-fabric buses routed across it at the top level. The
-streams, clock, resets and scan pins are on the south edge and the AXI4-Lite
-port, ``irq`` and ``cfg_rst_n`` on the west edge.
+software clears CTRL.ENABLE, waits for STATUS.IDLE, writes the rows and
+enables the engine again. Window accesses while the engine is enabled or
+busy are answered SLVERR and change nothing.
 
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/views`` from the final database. The
-timing models and parasitics are written in a session of their own for each
-corner, because with both corners loaded the fast model gets the slow
-clock-to-output and hides hold misses at the top. The models leave the port
-driver out, since the top adds its own, and are written with the functional
-constraints, so ``scan_en`` is held low in them.
-
-The abstract and the two timing models are also kept in ``views/``, where
-sign-off checks that they equal the ones just built. Those in ``views/``
-come from run r7, which is not signed off (run record "Repair on
-incremental routes").
+``make views`` writes the views into ``build/views`` from the final
+database. Some of them are also kept in ``views/``, where sign-off checks
+that they equal the ones just built. Those in ``views/`` come from run r7.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - State
    * - layout
      - ``challis_tsvad.gds``
+     - run r7: sign-off DRC (on 111 of the die's 551 windows) and LVS (traced
+       metal, since the kit has no LVS deck) pass
    * - abstract
      - ``challis_tsvad.lef``
-   * - timing model, SS 0.63 V 100 C and FF
+     - see below
+   * - timing models, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - ``challis_tsvad_ss.lib``, ``challis_tsvad_ff.lib``
+     - run r7, with the limits given above
    * - scan-inserted netlist
      - ``challis_tsvad.v``
+     - run r7
    * - parasitics, SS and FF
      - ``challis_tsvad_ss.spef``, ``challis_tsvad_ff.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``, ``boundary.sdc``
+     - run r7, one RC set
+   * - constraints, functional and shift
+     - ``challis_tsvad_func.sdc``, ``challis_tsvad_shift.sdc``
+     - see below
    * - power intent
      - ``challis_tsvad.upf``
+     - one always-on domain on VDD and VSS, states at 0.63, 0.70 and 0.77 V
 
-The scan chains run from ``scan_in[N]`` to ``scan_out[N]``, eight of 1,972
-or 1,973 flip-flops. The ASAP7 scan flip-flop has only an inverted output,
-so each stage inverts: a chain with an odd number of stages returns its
-input inverted. The test controller must hold ``scan_en`` high for the whole
-shift, which opens every clock gate.
+The abstract is meant to hold the signal pins on M4 and M5, the supply pins
+on M9, and an obstruction over the whole block on every layer, except that
+M7 is obstructed track by track on every track but the reserved ones. A top
+router then sees only the reserved tracks and the pins free. Run r7's
+abstract still covers the whole of M7, so a router that reads it will not use
+the reserved tracks. The abstract with open tracks comes with the next
+``make views``, and it was not checked for these notes.
+
+The constraints handed off are meant to stand alone, written out for each
+mode from the sign-off constraints with the port budgets resolved against the
+final database. Run r7's views hold copies of the project's constraint
+files instead, and those source a Tcl file of the sign-off installation that
+the chip team does not have. The standalone files were not checked for these
+notes either.

@@ -129,7 +129,8 @@ otherwise.
        trickle near the almost-full mark and bursts. Register reads and
        writes run alongside the frames. Bit-exact; fails unless a hold left
        a backlog of three frames, which the output FIFO cannot hold without
-       stalling the engine.
+       stalling the engine. Prints the number of stalled cycles that the
+       ports show (see "Stalled cycles" below).
      - stall and freeze
    * - ``reset_core``
      - ``rst_n`` alone, then both resets together, each at its minimum
@@ -171,12 +172,39 @@ otherwise.
        FRAME_DONE cleared in each cycle around its event.
      - S1, S2, S3
 
-Together the eight runs take 22 s to 30 s in the sign-off build, depending
+Together the eight runs take 22 s to 33 s in the sign-off build, depending
 on the load of the machine. Each run
 spends about 75 us of simulated time loading the memories, since every
 AXI4-Lite write takes four ``cfg_clk`` cycles and a row takes five writes.
 The load is most of the time of the short runs, so related checks share a
 run.
+
+Stalled cycles
+~~~~~~~~~~~~~~
+
+The lane assertions check every lane register in each cycle in which its
+stall copy is high, but the bench cannot see the stall itself. In the
+``stall`` run it therefore counts only the cycles in which the interface
+leaves the engine no choice but to stall, and prints that count as
+``stalled cycles shown at the ports``. It is a lower bound.
+
+The proof comes from FRAME_COUNT reads taken during an output hold, while
+the next frame is already wholly in the input FIFO. The engine must be
+stalled in two cases:
+
+- A read shows that the computed frames leave 20 or more beats untaken, so
+  the next frame runs into the almost-full mark as soon as it starts. The
+  count starts 8 cycles after the edge that accepted the read, to cover the
+  registered flag, the frame start and the stall copies.
+- Two reads in the same hold return the same count more than 1,608 cycles
+  apart. A frame takes at most 1,600 cycles, so the engine has been stalled
+  since 1,608 cycles after the first of them.
+
+In both cases the count ends at the next beat taken, because until then the
+FIFO cannot drain and the stall cannot drop. For example, a hold that
+begins with 14 beats of frame 0 taken and frames 1 and 2 waiting lets
+frame 1 finish at exactly 20 beats, and frame 2 then stalls in its first
+cycles, so a FRAME_COUNT read of 2 proves the stall.
 
 Where requests meet
 -------------------
@@ -236,8 +264,11 @@ outcome and checks only what must hold:
 Results and open points
 -----------------------
 
-With the current RTL every run passes in the sign-off build, and the
-sign-off gives these figures:
+With the current RTL every run passes in the sign-off build. The bench and
+mutant figures below come from the sign-off run of the bench and mutant
+checks on this testbench (``signoff run ... --only bench,mutants``), and
+the coverage figures from the recorded sign-off of run r7, whose testbench
+lacked only the stall count and drove the same stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +282,9 @@ sign-off gives these figures:
    * - ``frame_latency`` (run ``hop``)
      - 1,517
      - 1,600
+   * - stalled cycles shown at the ports (run ``stall``, seed 3)
+     - 20,565
+     - none
    * - line coverage
      - 99.2%
      - 90%
@@ -264,11 +298,18 @@ sign-off gives these figures:
      - 17 of 20 (1 more proved equivalent)
      - 14 of 20
 
-Three control mutants survive, and we judge all three equivalent at the ports.
-The mutant check could not decide them, because its proof stops at its time
-limit on a design of this size, so they stay listed as survivors with the
-reasons below. No test was added for them, since no input that the interface
-allows makes any of them change an output.
+The eight runs took 33 s together in that run. A scratch build that also
+recorded the stall copy of lane group 0 (not kept) showed that every one of
+the 20,565 counted cycles was stalled, out of 23,242 stalled cycles in the
+run, and the same held for stall seeds 1, 2, 4, 5 and 6.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three control mutants survive, and we judge all three equivalent at the
+ports. The mutant check could not decide them within its proof time on a
+design of this size, so they stay listed as survivors with the reasons
+below.
 
 .. list-table::
    :header-rows: 1
@@ -280,34 +321,56 @@ allows makes any of them change an output.
    * - ``rst`` dropped from the clock-gate enable of softmax score slot 65
      - The slot keeps its old value through ``rst_n`` instead of loading
        whatever is on the store's write bus.
-     - The slot registers have no reset, so their value after ``rst_n`` is
-       arbitrary either way. Every frame writes all 128 slots with its scores
-       before the sweep reads any of them.
+     - The slot registers have no reset, and the interface gives the score
+       store no state after ``rst_n``, so its value is arbitrary either way.
+       Every frame writes all 128 slots with its scores before the sweep
+       reads any of them, and a frame cut by ``rst_n`` is abandoned, so the
+       next frame starts again from its score writes.
    * - Window flag of the first K SRAM (``window & ~rst``) stuck at 1
      - That macro's chip enable and command register no longer follow the
-       stall.
-     - The stall is raised only while the output FIFO holds 20 beats, and
-       only the gains and presence of a frame fill it. A frame's tail
-       overlaps the first query pass of the next frame and nothing later, so
-       the stall can hold a frame only in that pass or in its own gain
-       passes and tail. The K pair is written after the value projection and
-       read in the score pass, so no K command is in flight while the stall
-       is high.
+       stall. Without a stall nothing changes, because the enable is the
+       command's request bit either way.
+     - The stall is raised only while the output FIFO holds 20 beats and a
+       frame runs, and only a frame's gains and presence fill the FIFO. A
+       frame's tail overlaps the first query pass of the next frame and
+       nothing later, and a stall freezes both, so a frame can be stalled
+       only in that pass or in its own gain passes and tail. The K pair is
+       written in the second key pass and the first value pass (about 240
+       and 300 cycles into a frame) and read in the score pass (from cycle
+       392), so no K command is in flight while the stall is high. Window
+       accesses run only while the engine is idle, when the stall is low,
+       and bypass the stall anyway.
    * - Engine request of the K pair stuck on
      - The K SRAMs read the engine's read address in every cycle.
      - A read changes no row. The read select takes K data only in the
-       cycles of a read that the sequencer asked for, and that read's
-       command is unchanged. Only the power changes.
+       cycle after a K read that the sequencer or the window asked for, and
+       that read's command is the same in both designs. The extra read that
+       follows a window read changes the macro's output only at the edge at
+       which the read data register takes the row, so the register still
+       gets the row. Only the power changes.
 
-To back this up, each of the three mutants went through eight more runs
-(``stall`` with seeds 1, 2 and 4, ``reset_core`` with seed 1,
-``reset_both``, ``malformed``, ``reset_cfg`` with seed 3 and ``registers``
-with seed 5), and every run passed. A scratch build with monitors inside the
-RTL, which is not kept, showed over the eight runs and three more stall
-seeds that the stall was high only in the first query pass and in the last
-gain pass of a frame, that no K command or K read select was pending while
-it was high, and that slot 65 was never read after ``rst_n`` before it had
-been written.
+We tried to catch each of them with sequences taken from the interface
+specification, in a scratch testbench mode run on the RTL and on three
+copies of it, each with one of the changes made by hand:
+
+- window writes and reads of K rows (MEM 6 and 7) requested 4 to 20
+  ``core_clk`` cycles after ``rst_n`` went low, so that they were taken from
+  one cycle before the reset ended (SLVERR) to 15 cycles after it, the first
+  ``cfg_clk`` edge after it included (OKAY, and the row read back);
+- eight window writes and reads of random K rows with the output FIFO at
+  its almost-full mark and the engine idle;
+- ``rst_n`` at 33 points from 150 to 886 cycles after a frame's last input
+  beat, across the K ring writes and the score pass, each followed by two
+  frames from frame 0, bit-exact.
+
+The mode passed on the RTL and on all three copies (seeds 11 and 12), as the
+reasons above predict, so it was not added to the bench. The standard eight
+runs and six more (``stall`` with seeds 1, 2 and 4, ``reset_core`` with seed
+1, ``reset_both`` and ``malformed``) also passed on each copy. Monitors in a
+further scratch build, not kept, showed over those fourteen runs that the K
+pair's stall copy was high in up to 33,420 cycles of a run and never while a
+K command was pending, and that slot 65 was read up to 300 times in a run
+and never after ``rst_n`` before it had been written.
 
 The gate-level runs have not been made yet.
 

@@ -162,6 +162,26 @@ proc unit_of {pin_name} {
 set rows {}
 set worst_overall ""
 set fanout_overall 0
+set fanout_source ""
+set source_spans [dict create]
+
+# Across sources: latest arrival and worst slack by lane for the stall and
+# the broadcast, by SRAM chip enable, and over the softmax unit
+set lane_arrival [dict create stall {} broadcast {}]
+set lane_slack [dict create stall {} broadcast {}]
+set enable_arrival [dict create]
+set enable_slack [dict create]
+set softmax_ends 0
+set softmax_arrival ""
+set softmax_slack ""
+proc keep_latest {name key value} {
+    upvar $name table
+    if {![dict exists $table {*}$key] || $value > [dict get $table {*}$key]} { dict set table {*}$key $value }
+}
+proc keep_lowest {name key value} {
+    upvar $name table
+    if {![dict exists $table {*}$key] || $value < [dict get $table {*}$key]} { dict set table {*}$key $value }
+}
 dict for {source cells} $sources {
     set fanout 0
     set drivers 0
@@ -191,8 +211,22 @@ dict for {source cells} $sources {
         set arrival [sta::time_sta_ui [$end data_arrival_time]]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
         set unit [unit_of $pin_name]
-        if {![dict exists $latest_by_unit $unit] || $arrival > [dict get $latest_by_unit $unit]} {
-            dict set latest_by_unit $unit $arrival
+        keep_latest latest_by_unit [list $unit] $arrival
+
+        set family [expr {[string match stall_* $source] ? "stall" : ([string match broadcast_copy* $source] ? "broadcast" : "")}]
+        if {$family ne "" && [lindex $unit 0] eq "lanes"} {
+            keep_latest lane_arrival [list $family [lindex $unit 1]] $arrival
+            keep_lowest lane_slack [list $family [lindex $unit 1]] $slack
+        }
+        if {$family eq "stall" && [regexp {^memory\.pairs\[(\d+)\]\.macros\[(\d+)\]\.sram\.macro/ce_in$} $pin_name -> pair half]} {
+            set macro "[dict keys [dict filter $sram_pairs value $pair]] [dict keys [dict filter $sram_halves value $half]]"
+            keep_latest enable_arrival [list $macro] $arrival
+            keep_lowest enable_slack [list $macro] $slack
+        }
+        if {$family eq "stall" && $unit eq {units softmax}} {
+            incr softmax_ends
+            if {$softmax_arrival eq "" || $arrival > $softmax_arrival} { set softmax_arrival $arrival }
+            if {$softmax_slack eq "" || $slack < $softmax_slack} { set softmax_slack $slack }
         }
     }
     if {!$timed} {
@@ -219,19 +253,88 @@ dict for {source cells} $sources {
     if {$fanout > $max_fanout} { lappend problems "$source fanout $fanout" }
     if {$worst < 0} { lappend problems [format "%s slack %.1f ps" $source $worst] }
     if {$worst_overall eq "" || $worst < $worst_overall} { set worst_overall $worst }
-    set fanout_overall [expr {max($fanout_overall, $fanout)}]
+    if {$fanout > $fanout_overall || $fanout_source eq ""} {
+        set fanout_overall $fanout
+        set fanout_source $source
+    }
+    dict set source_spans $source [list $earliest $latest]
 }
+
+# Summary
+# Each line compares the latest arrivals of its members: lanes, SRAM chip
+# enables, or the group copies over their own eight lanes.
+proc span_text {arrivals slacks} {
+    set order [lsort -real -stride 2 -index 1 $arrivals]
+    lassign [lrange $order 0 1] first_name first
+    lassign [lrange $order end-1 end] last_name last
+    set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+    set first [format %.1f $first]
+    set last [format %.1f $last]
+    return [format "latest arrival %.1f (%s) to %.1f (%s), spread %.1f, worst slack %.1f" \
+        $first $first_name $last $last_name [expr {$last - $first}] $worst]
+}
+set expected_lanes [expr {8 * $expected_groups}]
+set expected_enables 10
+set summary {}
+foreach family {stall broadcast} {
+    set arrivals [dict get $lane_arrival $family]
+    set reached [dict size $arrivals]
+    set text "$reached of $expected_lanes lanes"
+    if {$reached} {
+        set named [dict create]
+        dict for {lane arrival} $arrivals { dict set named "lane $lane" $arrival }
+        append text ", [span_text $named [dict get $lane_slack $family]]"
+    }
+    lappend summary [list "$family to lanes" $text]
+    if {$reached != $expected_lanes} { lappend problems "$family reaches $reached of $expected_lanes lanes" }
+}
+set reached [dict size $enable_arrival]
+set text "$reached of $expected_enables SRAM chip enables (ce_in)"
+if {$reached} { append text ", [span_text $enable_arrival $enable_slack]" }
+lappend summary [list "stall to SRAM enables" $text]
+if {$reached != $expected_enables} { lappend problems "stall reaches $reached of $expected_enables SRAM chip enables" }
+if {$softmax_ends} {
+    lappend summary [list "stall to softmax" [format "%d endpoints, latest arrival %.1f, worst slack %.1f" \
+        $softmax_ends $softmax_arrival $softmax_slack]]
+} else {
+    lappend summary [list "stall to softmax" "no endpoint"]
+    lappend problems "stall reaches no softmax endpoint"
+}
+foreach family {stall broadcast} pattern {stall_groups* broadcast_copy*} {
+    set latest_by_copy [dict create]
+    set slack_by_copy [dict create]
+    foreach row $rows {
+        lassign $row source - - - - timed worst - - latest
+        if {[string match $pattern $source] && $timed} {
+            dict set latest_by_copy $source $latest
+            dict set slack_by_copy $source $worst
+        }
+    }
+    set text "[dict size $latest_by_copy] of $expected_groups copies"
+    if {[dict size $latest_by_copy]} { append text ", [span_text $latest_by_copy $slack_by_copy]" }
+    lappend summary [list "$family group copies" $text]
+}
+if {[dict exists $source_spans broadcast_root]} {
+    lassign [lmap time [dict get $source_spans broadcast_root] { format %.1f $time }] first last
+    lappend summary [list "broadcast root" [format "latest arrival at the copies %.1f to %.1f, spread %.1f" \
+        $first $last [expr {$last - $first}]]]
+}
+lappend summary [list "fanout" "largest $fanout_overall ($fanout_source), limit $max_fanout for every driver"]
 
 # Report
 set channel [open $::env(REPORT) w]
 puts $channel "Stall and broadcast nets, [file tail $::env(ODB)], slow corner, $parasitics, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 puts $channel "Times in ps. Fanout is the largest of any driver from the registers through buffers and inverters."
 puts $channel "Earliest and latest are the latest arrivals in the first and last unit fed (lane, copy, SRAM or unit)."
+puts $channel "The SRAM view is typical only, so slack at the SRAM pins is an estimate."
 puts $channel ""
 set header {source registers drivers max_fanout loads endpoints worst_slack units earliest latest spread}
 set format "%-20s %9s %7s %10s %6s %9s %11s %11s %8s %8s %7s"
 puts $channel [format $format {*}$header]
 foreach row $rows { puts $channel [format $format {*}$row] }
+puts $channel ""
+puts $channel "Summary"
+foreach line $summary { puts $channel [format "  %-24s %s" {*}$line] }
 puts $channel ""
 if {[llength $problems]} {
     puts $channel "Misses:"

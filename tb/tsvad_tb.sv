@@ -366,6 +366,10 @@ module tsvad_tb;
   int          ready_phase_percent = 100;
   int unsigned ready_low_cycles = 0;
   int unsigned frame_done_cycle [0:MAX_FRAMES-1];
+  int unsigned last_take_cycle = 0;
+  bit          stall_shown = 1'b0;
+  int unsigned stall_shown_from = 0;
+  int unsigned stalled_cycles = 0;
 
   task automatic check_output_beat(input logic [63:0] data, input logic last);
     int frame;
@@ -418,6 +422,12 @@ module tsvad_tb;
       endcase
       ready_low_cycles = m_axis_tready ? 0 : ready_low_cycles + 1;
       output_fire = m_axis_tvalid && m_axis_tready;
+      if (output_fire) begin
+        if (stall_shown && cycle > stall_shown_from)
+          stalled_cycles += cycle - stall_shown_from;
+        stall_shown = 1'b0;
+        last_take_cycle = cycle + 1;
+      end
       if (output_fire && output_mode == READY_COUNTED)
         output_allow--;
       output_data = m_axis_tdata;
@@ -1049,9 +1059,56 @@ module tsvad_tb;
     end
   end
 
+  // Stalled cycles shown at the ports
+  // A FRAME_COUNT read during an output hold shows the engine stalled in two ways, once
+  // the next frame is wholly in the input FIFO: the computed frames leave 20 or more beats
+  // untaken, or the count has not moved for longer than a frame may take. Without a taken
+  // beat the engine then stays stalled, and the lane assertions check every lane register
+  // in each of these cycles. The margin covers the registered flag and the stall copies.
+  localparam int STALL_MARGIN = 8;
+
+  int unsigned frame_in_cycle [0:MAX_FRAMES-1];
+  bit          count_stalls = 1'b0;
+  bit          count_known = 1'b0;
+  int unsigned count_cycle = 0;
+  int          count_value = 0;
+
+  task automatic note_frame_count(input access_t result);
+    int          computed;
+    int          arrived;
+    int unsigned shown;
+    if (!count_stalls || !result.completed || last_take_cycle >= result.accept_cycle)
+      return;
+    computed = int'(result.data[15:0]);
+    arrived = 0;
+    while (arrived < frames_in && arrived < MAX_FRAMES && frame_in_cycle[arrived] < result.accept_cycle)
+      arrived++;
+    if (arrived <= computed)
+      return;
+
+    if (!count_known || count_cycle <= last_take_cycle || count_value != computed) begin
+      count_known = 1'b1;
+      count_cycle = result.accept_cycle;
+      count_value = computed;
+    end
+
+    shown = 0;
+    if (computed * OUT_BEATS - output_index >= 20)
+      shown = result.accept_cycle + STALL_MARGIN;
+    else if (result.accept_cycle > count_cycle + FRAME_CYCLE_LIMIT + STALL_MARGIN)
+      shown = count_cycle + FRAME_CYCLE_LIMIT + STALL_MARGIN;
+    if (shown > 0 && (!stall_shown || shown < stall_shown_from)) begin
+      stall_shown = 1'b1;
+      stall_shown_from = shown;
+    end
+  endtask
+
   always @(posedge core_clk)
-    if (input_fire && s_axis_tlast)
+    if (input_fire && s_axis_tlast) begin
+      if (frames_in < MAX_FRAMES)
+        frame_in_cycle[frames_in] <= cycle + 1;
       frames_in <= frames_in + 1;
+    end
 
   // Control-port traffic alongside the frames. Responses dropped by cfg_rst_n are let go.
   task automatic register_traffic();
@@ -1072,6 +1129,7 @@ module tsvad_tb;
           axil_read_access(FRAME_COUNT, result);
           if (result.completed && result.response !== OKAY)
             fail("FRAME_COUNT read not OKAY during traffic");
+          note_frame_count(result);
           if (result.completed && traffic_checks_registers) begin
             if (32'(result.data[15:0]) < computed_before || 32'(result.data[15:0]) > run_frames
                 || result.data[31:16] != 0)
@@ -1116,6 +1174,7 @@ module tsvad_tb;
 
   task automatic test_stall();
     traffic_checks_registers = 1'b1;
+    count_stalls = 1'b1;
     fork
       register_traffic();
       begin
@@ -1137,6 +1196,7 @@ module tsvad_tb;
     join
     output_mode = READY_ALWAYS;
     $display("stall episodes: %0d", stall_episodes);
+    $display("stalled cycles shown at the ports, each checked by the lane assertions: %0d", stalled_cycles);
     if (stall_episodes < 1)
       fail("the output was never held long enough to stall the engine");
     check_counts("after the stall run");
