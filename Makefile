@@ -110,8 +110,10 @@ $(BUILD)/final.odb: $(BUILD)/eco_swaps.txt $(BUILD)/final.sum
 # GDS from the final DEF, with the kit's cell layouts merged in
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef
-CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+    $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM)/lef/fakeram_256x128.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+    $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 STREAM_GDS = $${PYTHON_EXE:-python3} scripts/stream_gds.py $(1) $(2) challis_tsvad \
     $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) -- $(CELL_GDS) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
@@ -129,21 +131,30 @@ $(BUILD)/%.gds: $(BUILD)/%.def scripts/stream_gds.py
 	$(call STREAM_GDS,$<,$@,$(LOGS)/$*_gds.log)
 	@tail -n 1 $(LOGS)/$*_gds.log
 
-# Hand-off views, one session for each corner
+# Hand-off views: one session for each corner and for each mode
 VIEWS := build/views
-views: $(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ff.lib $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(VIEWS)/challis_tsvad.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc constraints/challis_tsvad.upf $(VIEWS)/
+VIEW_MODES := func shift
 
-$(VIEWS)/challis_tsvad_ss.lib: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
+views: $(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ff.lib $(VIEW_MODES:%=$(VIEWS)/challis_tsvad_%.sdc) $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(VIEWS)/challis_tsvad.gds
+	cp constraints/challis_tsvad.upf $(VIEWS)/
+
+$(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ss.spef $(VIEWS)/challis_tsvad.lef $(VIEWS)/challis_tsvad.v &: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
 	CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || { tail -n 20 $(LOGS)/views_slow.log; exit 1; }
 	@grep "^views:" $(LOGS)/views_slow.log
 
-$(VIEWS)/challis_tsvad_ff.lib: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
+$(VIEWS)/challis_tsvad_ff.lib $(VIEWS)/challis_tsvad_ff.spef &: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
 	CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || { tail -n 20 $(LOGS)/views_fast.log; exit 1; }
 	@grep "^views:" $(LOGS)/views_fast.log
+
+# Each mode's SDC is written from the sign-off constraints, then read alone
+# in a fresh STA session on the views' netlist
+$(VIEWS)/challis_tsvad_%.sdc: constraints/%.sdc constraints/boundary.sdc $(VIEWS)/challis_tsvad_ss.spef $(VIEWS)/challis_tsvad.v flow/views.tcl
+	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 20 $(LOGS)/views_$*.log; exit 1; }
+	SDC=$@ sta -no_init -no_splash -exit flow/views.tcl > $(LOGS)/views_$*_sta.log 2>&1 || { tail -n 30 $(LOGS)/views_$*_sta.log; exit 1; }
+	@grep -h "^views:" $(LOGS)/views_$*.log $(LOGS)/views_$*_sta.log
 
 # CI: the flow through the stitched global placement and its gate, then the
 # floorplan check on the legal placement
@@ -162,6 +173,8 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/challis_tsvad.toml
 SIGNOFF_JOBS ?= 8
+# --record here renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 
 .PHONY: ci model-check function early signoff views picture
 
@@ -180,7 +193,7 @@ ci: model-check function ci-place early
 # the sign-off command and the project's own checks. Both verdicts count.
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef || status=1; \
 	exit $$status
 

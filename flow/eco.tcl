@@ -5,16 +5,22 @@ set ::clock_tree_built 1
 set ::hold_view 1
 open_stage detail_route {slow fast}
 
-# The ECO changes no placement and no wire. The LVT and RVT versions of a
-# cell have the same size and pins and differ only in their implant layers,
-# so swapping one for the other needs no routing. A whole-die detailed route
-# after placement changes grew past 45 GB in its first pass (run r4) and
-# could not run on this machine.
-# Extraction annotates one corner of the session only, so its result is
-# written out and read back for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+# SLVT
+# The flow places and routes with LVT and RVT only. Here SLVT is added for
+# the setup swaps, which the specification's cap of 28% of the cells leaves
+# ample room for.
+read_lef $eco_lef
+foreach corner {slow fast} {
+    foreach lib [set eco_${corner}_libs] { read_liberty -corner $corner $lib }
+}
+
+# The ECO changes no placement and no wire. The three versions of a cell
+# have the same size and pins and differ only in their implant layers, so
+# swapping one for another needs no routing. A detailed route after a
+# placement change reroutes the whole die in this OpenROAD, even from a
+# fresh session on the routed database with only the changed nets' wires
+# destroyed (run r8 record), so buffers are left to global routing.
+file copy -force $build_dir/detail_route.spef $build_dir/eco.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco.spef }
 report_stage eco_before
 set masters_before [dict create]
@@ -54,15 +60,17 @@ puts "eco: $slew_drivers drivers to LVT for slew over $eco_slew_limit ps"
 # paths found before it. A hold path gives up one cell a round, the one with
 # the most setup slack at its output and at least the guard. A setup path
 # gives up every RVT cell on it.
-set eco_hold_margin 5
+set eco_hold_margin 10
 set eco_setup_guard 20
+set eco_setup_target 20
+set eco_slvt_hold_guard 20
 set eco_rounds 20
 # On run r4 the swap to RVT raised a driver's slew by up to 23% (281 to 345
 # ps, against the library's 320), so only cells below 240 ps are slowed.
 set eco_swap_slew 240
 
 proc swap_rounds {kind slack_limit from to} {
-    global eco_rounds eco_setup_guard eco_swap_slew
+    global eco_rounds eco_setup_guard eco_swap_slew eco_slvt_hold_guard
     set total 0
     for {set round 0} {$round < $eco_rounds} {incr round} {
         set ends [find_timing_paths -path_delay $kind -slack_max $slack_limit \
@@ -87,7 +95,9 @@ proc swap_rounds {kind slack_limit from to} {
                 if {![regsub "_ASAP7_75t_$from\$" $name _ASAP7_75t_$to twin]} continue
                 if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
                 if {$kind eq "max"} {
-                    dict set chosen $inst $twin
+                    if {$to ne "SL" || [get_property $pin slack_min] >= $eco_slvt_hold_guard} {
+                        dict set chosen $inst $twin
+                    }
                     continue
                 }
                 set slack [get_property $pin slack_max]
@@ -107,11 +117,15 @@ proc swap_rounds {kind slack_limit from to} {
     return $total
 }
 
-# hold, then setup, then hold again for what the setup swaps took
+# hold, then setup to a margin, then hold again for what the setup swaps took
+# The margin keeps sign-off positive when a rebuild routes a little
+# differently (run r7 met setup at SS by 0.4 ps). SLVT goes only to cells
+# whose own hold slack stays well above the hold margin.
 set to_rvt [swap_rounds min $eco_hold_margin L R]
-set to_lvt [swap_rounds max 0 R L]
+set to_lvt [swap_rounds max $eco_setup_target R L]
+set to_slvt [swap_rounds max $eco_setup_target L SL]
 incr to_rvt [swap_rounds min $eco_hold_margin L R]
-puts "eco: $to_rvt cells to RVT for hold, $to_lvt to LVT for setup"
+puts "eco: $to_rvt cells to RVT for hold, $to_lvt to LVT and $to_slvt to SLVT for setup"
 
 # slew after the swaps
 # A slowed cell whose output or any load now sees more than the slew limit

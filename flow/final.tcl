@@ -3,6 +3,8 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage detail_route
+read_lef $eco_lef
+foreach lib $eco_slow_libs { read_liberty $lib }
 
 # threshold-voltage swaps of the ECO
 set block [ord::get_db_block]

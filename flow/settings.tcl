@@ -133,3 +133,10 @@ foreach vt $vt_tags {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# ECO
+# SLVT is left to the routed ECO's setup swaps, within the specification's
+# cap of 28% of the cells.
+set eco_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set eco_slow_libs [corner_libs SLVT SS]
+set eco_fast_libs [corner_libs SLVT FF]

@@ -5,12 +5,14 @@ CHECKS_DIR := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CHECK_ODB ?= build/flow/final.odb
 CHECK_SPEF ?=
+CHECK_LEF ?= build/views/challis_tsvad.lef
+CHECK_NETLIST ?= build/views/challis_tsvad.v
 RESET_XCHECK_NETLIST ?=
 
-.PHONY: checks reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree scan_shift
-.PHONY: checks-bad reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
+.PHONY: checks reset_xcheck slvt_share m7_tracks lef_tracks stall_broadcast clock_tree scan_shift
+.PHONY: checks-bad reset_xcheck_bad slvt_share_bad m7_tracks_bad lef_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
 
-checks: reset_xcheck slvt_share m7_tracks stall_broadcast clock_tree scan_shift
+checks: reset_xcheck slvt_share m7_tracks lef_tracks stall_broadcast clock_tree scan_shift
 
 # The tool's output goes to build/checks/NAME.log and the script's own lines
 # to the terminal. A run that ends without its verdict line fails.
@@ -33,6 +35,11 @@ slvt_share:
 m7_tracks:
 	$(call run_check,m7_tracks,ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/m7_tracks.tcl)
 
+# the abstract from make views
+lef_tracks:
+	$(call run_check,lef_tracks,LEF=$(CHECK_LEF) NETLIST=$(CHECK_NETLIST) UPF=constraints/challis_tsvad.upf \
+	    $(CHECK_OPENROAD) scripts/lef_tracks.tcl)
+
 stall_broadcast:
 	$(call run_check,stall_broadcast,ODB=$(CHECK_ODB) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
 	    REPORT=$(CHECKS_DIR)/stall_broadcast.rpt $(CHECK_OPENROAD) scripts/stall_broadcast.tcl)
@@ -52,7 +59,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 BAD_ODB ?= $(CHECK_ODB)
 BAD_CTS_ODB ?= $(CHECK_ODB)
 
-checks-bad: reset_xcheck_bad slvt_share_bad m7_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
+checks-bad: reset_xcheck_bad slvt_share_bad m7_tracks_bad lef_tracks_bad stall_broadcast_bad clock_tree_bad scan_shift_bad
 
 # A lost reset on the write response of the control port
 reset_xcheck_bad:
@@ -87,6 +94,23 @@ m7_tracks_bad:
 	@for kind in "signal wire:" "signal wire via:" "supply wire:" "supply wire via:" "signal above M7:" "cell or macro obstruction:"; do \
 	    grep -q "^  [0-9]* $$kind" $(BAD_DIR)/m7_tracks.log || { echo "m7_tracks missed the planted $$kind"; exit 1; }; \
 	done
+
+# An M7 obstruction on reserved track 100, the track east of reserved track
+# 200 left open, and no VDD pin
+lef_tracks_bad:
+	@mkdir -p $(BAD_DIR)
+	@LEF=$(CHECK_LEF) PLANTED=$(BAD_DIR)/lef_tracks.lef tclsh tests/cases/lef_tracks_bad/plant.tcl \
+	    > $(BAD_DIR)/lef_tracks_plant.log 2>&1 || { cat $(BAD_DIR)/lef_tracks_plant.log; exit 1; }
+	@! LEF=$(BAD_DIR)/lef_tracks.lef NETLIST=$(CHECK_NETLIST) UPF=constraints/challis_tsvad.upf \
+	    $(CHECK_OPENROAD) scripts/lef_tracks.tcl > $(BAD_DIR)/lef_tracks.log 2>&1 \
+	    || { cat $(BAD_DIR)/lef_tracks.log; echo "lef_tracks passed planted faults"; exit 1; }
+	@grep -E '^  [0-9]|^CHECK' $(BAD_DIR)/lef_tracks.log
+	@grep -q '^  1 reserved tracks under M7 obstruction: x = 19.216 ' $(BAD_DIR)/lef_tracks.log \
+	    || { echo "lef_tracks missed the obstruction on reserved track 100"; exit 1; }
+	@grep -q '^  1 M7 tracks not obstructed: x = 38.480 from y = 0.000$$' $(BAD_DIR)/lef_tracks.log \
+	    || { echo "lef_tracks missed the open track"; exit 1; }
+	@grep -q '^  1 supply ports without a pin: VDD$$' $(BAD_DIR)/lef_tracks.log \
+	    || { echo "lef_tracks missed the missing VDD pin"; exit 1; }
 
 # Every stall load hung on one register
 stall_broadcast_bad:

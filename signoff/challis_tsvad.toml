@@ -44,14 +44,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains at layout"
 
-# Hand-off views from make views on the final database
+# Hand-off views from make views on the final database. The GDS, netlist
+# and parasitics are built only.
 [[rebuilt]]
 committed = "views/challis_tsvad.lef"
 built = "build/views/challis_tsvad.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/challis_tsvad_*.lib"
+built = "build/views/challis_tsvad_*.lib"
+
+[[rebuilt]]
+committed = "views/challis_tsvad_*.sdc"
+built = "build/views/challis_tsvad_*.sdc"
+
+[[rebuilt]]
+committed = "views/challis_tsvad.upf"
+built = "build/views/challis_tsvad.upf"
 
 # Limits for the shift mode and the scan ports, which the specification
 # leaves to the project. In shift, cfg_clk is core_clk through the open gate.
