@@ -137,7 +137,7 @@ VIEW_MODES := func shift
 
 views: $(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ff.lib $(VIEW_MODES:%=$(VIEWS)/challis_tsvad_%.sdc) $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(VIEWS)/challis_tsvad.gds
-	cp constraints/challis_tsvad.upf $(VIEWS)/
+	{ echo '# Copied by make views from constraints/challis_tsvad.upf; do not edit.'; cat constraints/challis_tsvad.upf; } > $(VIEWS)/challis_tsvad.upf
 
 $(VIEWS)/challis_tsvad_ss.lib $(VIEWS)/challis_tsvad_ss.spef $(VIEWS)/challis_tsvad.lef $(VIEWS)/challis_tsvad.v &: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
