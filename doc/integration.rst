@@ -325,8 +325,8 @@ netlist with the shift constraints. Their limits are these:
 - The kit's extraction rules hold one RC set, so the parasitics of the SS and
   FF views are the same nominal ones, and the corners differ only in the
   cells.
-- In run r7's models none of the 116 pins of the control port (AXI4-Lite,
-  ``irq`` and ``cfg_rst_n``) has a setup, hold or clock-to-output arc, and
+- In the models of run r7 and of commit 055891b none of the 116 pins of the
+  control port (AXI4-Lite, ``irq`` and ``cfg_rst_n``) has a setup, hold or clock-to-output arc, and
   neither has ``scan_in[6]``, whose first flip-flop is a control register.
   Every one of these pins is on a cfg_clk register, and the models carry no
   path of that generated clock. Until they do, the top must time the control
@@ -402,17 +402,23 @@ that they equal the ones just built. Those in ``views/`` come from run r7.
      - ``challis_tsvad.upf``
      - one always-on domain on VDD and VSS, states at 0.63, 0.70 and 0.77 V
 
-The abstract is meant to hold the signal pins on M4 and M5, the supply pins
-on M9, and an obstruction over the whole block on every layer, except that
-M7 is obstructed track by track on every track but the reserved ones. A top
-router then sees only the reserved tracks and the pins free. Run r7's
-abstract still covers the whole of M7, so a router that reads it will not use
-the reserved tracks. The abstract with open tracks comes with the next
-``make views``, and it was not checked for these notes.
+The abstract holds the signal pins on M4 and M5, the supply pins VDD and
+VSS on M9, and an obstruction over the whole block on every layer but M7.
+On M7 each track is obstructed by one minimum-width wire, except the 1,471
+reserved tracks, so a top router sees only the reserved tracks and the pins
+free over the block. The view script finds the tracks from the database's
+M7 track grid and the reserved pitch, and the own check ``make lef_tracks``
+reads the written abstract back: on the views of commit 055891b it found all
+1,471 reserved tracks open, the other 2,941 tracks obstructed, and all 270
+signal pins and both supply pins present. It was seen to fail on a planted
+obstruction over a reserved track, an open ordinary track and a missing VDD
+pin (``make lef_tracks_bad``).
 
-The constraints handed off are meant to stand alone, written out for each
-mode from the sign-off constraints with the port budgets resolved against the
-final database. Run r7's views hold copies of the project's constraint
-files instead, and those source a Tcl file of the sign-off installation that
-the chip team does not have. The standalone files were not checked for these
-notes either.
+The constraints handed off stand alone. For each mode, ``write_sdc`` writes
+the sign-off constraints from a session on the final database, so the port
+budgets are resolved against the clock arrival at the port registers there,
+and nothing outside the views is sourced. Each file is then read in a fresh
+``sta`` session on the views' netlist with the kit's slow Liberty, where it
+must load without warning and leave no timing problem (both modes: 2 clocks,
+0 problems, on the views of commit 055891b). The files are in picoseconds and
+femtofarads (``set_units`` on their second line).

@@ -418,13 +418,19 @@ were never repaired, and the read multiplexer nets in the SRAM channels
 then take new detours (run r7's trials: 9 slew misses and -171 ps with a
 whole second route, 2 and +10.1 ps with two incremental rounds).
 
-The ECO on the routed database swaps cells between LVT and RVT, which have
-the same size and pins, so it moves no cell and changes no wire. The RVT
-driver of any net with a pin over 90% of the slew limit goes to LVT first.
-Cells on a failing hold path then go to RVT where 20 ps of setup slack
-stays at their output, and cells on a failing setup path go to LVT. A detailed route after
-placement changes is not an option on this machine: the one tried on run
-r4 grew past 45 GB within the first quarter of its first pass.
+The ECO on the routed database swaps cells between LVT, RVT and SLVT,
+which have the same size and pins, so it moves no cell and changes no wire.
+The RVT driver of any net with a pin over 90% of the slew limit goes to LVT
+first. Cells on a hold path under 10 ps then go to RVT where 20 ps of setup
+slack stays at their output. Setup is worked to a margin of 20 ps, so that
+sign-off stays positive when a rebuild routes a little differently: the
+cells of every path under it go from RVT to LVT, and then from LVT to SLVT
+where the cell keeps 20 ps of hold slack. SLVT is kept to these swaps, far
+below the cap of 28% of the cells (56 cells on run r7's routed database).
+A detailed route after placement changes is not an option: in this
+OpenROAD it reroutes the whole die even when only the changed nets lost
+their wires (run r8's record), which costs the hour of a full route and
+moves every other net.
 
 Floorplan
 ---------

@@ -149,3 +149,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 7 passes; sign-off DRC passes
      - 14,798
      - `Repair on incremental routes <r7_incremental_repair.rst>`_
+   * - r7e
+     - run r7's routing with the ECO of commit 055891b (SLVT to a 20 ps setup margin): final database, views; sign-off without the bench, coverage, mutants, routing, IR, DRC, clock and SDC checks (stopped for memory)
+     - 94,780
+     - +20.4 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - 0 router violations (run r7's routing)
+     - 14,798
+     - `SLVT setup margin and the last slew pin <r8_slvt_eco.rst>`_
