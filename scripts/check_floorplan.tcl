@@ -128,6 +128,27 @@ dict for {pair index} $sram_pairs {
 }
 verdict "SRAM row: pairs [dict keys $sram_pairs] west to east, S and FS, flush north, channels kept out" $problems
 
+# SRAM band
+# No row and no standard cell beside the SRAMs, from the bottom of the row
+# (less the halo) to the north core edge.
+set problems {}
+set band_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}] }
+}
+set band_bottom [expr {$band_bottom - round($macro_halo * $dbu)}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $band_bottom} { lappend problems "row [$row getName] at y = [um [[$row getBBox] yMin]] um" }
+}
+set band_cells 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > $band_bottom} {
+        if {[incr band_cells] <= 5} { lappend problems "[$inst getName] at y = [um [[$inst getBBox] yMin]] um" }
+    }
+}
+if {$band_cells > 5} { lappend problems "[expr {$band_cells - 5}] more cells in the band" }
+verdict [format "SRAM band above y = %.2f um: no rows, no cells" [um $band_bottom]] $problems
+
 # pin sides
 set problems {}
 foreach bterm [$block getBTerms] {
