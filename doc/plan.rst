@@ -444,15 +444,21 @@ of 282.366 x 187.920 um with a margin of four rows. The flow sets this core
 directly, so a later netlist of slightly different area keeps the outline.
 
 The ten SRAMs form one row flush with the north core edge, in five pairs
-(W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel
-with a soft placement blockage, which the placer and the repair commands do
-not honour: in run r5 the channels held 2,856 cells at the SRAM pins, among
-them part of the read multiplexer and many buffers. Some nets of those cells
-are routed down the channel and under the SRAM row on M2 and M3, and 15 of
-them broke the slew limit. Run r6 kept the channels empty and lost more than
-it gained (63 ps of setup on the SRAM reads, 63 slew misses), so the channels
-stay open to cells. Repairing on incremental routes at global routing
-brought the misses down to one pin in run r7. A fakeram_256x128 is
+(W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel,
+and no standard cell is placed anywhere in the band of the SRAM row, neither
+in the channels nor in the strips between the pairs: the taps stage removes
+those rows, since the placer honours only missing rows. Each pair's read
+data runs down its own channel and over its own macros, and the read
+multiplexer that selects among the pairs sits below the row, where every
+layer is free. In runs r5 and r7 the band kept its rows, and the placer put
+the read multiplexer and repair buffers among the SRAM read-data pins. Their
+nets from one pair to another then had only M6 to cross the row over the
+macros, shared with the straps, and took long detours: 15 pins broke the
+slew limit in run r5 and one (375 ps) in run r7. Run r6 emptied only the
+channels, and the read multiplexer moved into the strips between the pairs
+with 63 slew misses. With the whole band empty, the trial on run r7's
+netlist had no pin over the slew limit at global routing (run record "SLVT
+setup margin and the last slew pin"). A fakeram_256x128 is
 16.72 x 84 um with all its pins on M4 at its left edge, and in the N orientation its clock, enable and
 address pins are at the top of that edge. The row is therefore placed upside
 down, the west macro of a pair in S and the east one in FS, so both pin edges

@@ -141,3 +141,66 @@ mutants, routing, IR drop, DRC, clocks, SDC and the record.
 
 ``make slvt_share`` on the final database: 56 of 94,780 cells SLVT
 (0.06%).
+
+Run r8
+------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 055891b
+at 8 threads repeated run r7's stages exactly: +3.6 ps after placement,
++11.4 ps after the tree, and at global routing 94,780 cells, +10.1 ps and
+the same two slew pins. It was stopped in the second pass of its detailed
+route, once the trial below showed the cause of the slew pin removed, so
+that the machine's memory could go to a run with that fix. Its outcome
+would have been run r7e's.
+
+The SRAM band kept empty
+------------------------
+
+The read multiplexer sat among the SRAM read-data pins because the band of
+the SRAM row still had rows in the channels and in the strips between the
+pairs. With every row piece above the bottom of the row removed (2,205
+pieces with their 4,726 taps and end caps), the same netlist was taken
+through global routing at 4 threads:
+
+.. code-block:: text
+
+   taps: 2205 row pieces and 4726 taps taken out of the SRAM band above y = 101.84 um
+   place: 86991 cells, 13747 um2 of cells, utilization 53.6%, WNS -1.9 ps, TNS -8 ps
+   hold: 94095 cells, 14731 um2 of cells, utilization 55.4%, WNS -1.2 ps, hold WNS 14.2 ps
+   global_route_unrepaired: 94095 cells, WNS -62.9 ps, TNS -3083 ps
+   global_route: round 1, design repair, 0 slew pins over, WNS -62.9 ps
+   global_route: round 1, timing repair, 2 slew pins over, WNS 4.2 ps
+   global_route: round 2, design repair, 0 slew pins over, WNS 4.2 ps
+   global_route: round 2, timing repair, 0 slew pins over, WNS 10.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing
+     - Run r7
+     - Band empty
+   * - slew pins over 320 ps, first route before repair
+     - 32 after the first design repair
+     - 0 after the first design repair
+   * - WNS before repair
+     - -259.6 ps
+     - -62.9 ps
+   * - slew pins over 320 ps after both rounds
+     - 2
+     - 0
+   * - WNS after both rounds
+     - +10.1 ps
+     - +10.2 ps
+   * - cells
+     - 94,780
+     - 94,184
+   * - overflow
+     - 0
+     - 0
+   * - stage time
+     - 16 minutes at 8 threads
+     - 8 minutes at 4 threads
+
+The floorplan check now fails on a row or a cell in the band. It was seen
+to fail on run r7's placement (2,211 row pieces listed) and to pass on the
+trial's. The taps stage of commit 882bb41 makes this the flow.
