@@ -187,3 +187,62 @@ Second review
        access.
      - bench runs ``reset_cfg`` and ``reset_core`` (cfg_rst_n in each cycle
        around a window write, row read back)
+
+SRAM band review
+----------------
+
+Keeping every standard cell out of the band of the SRAM row changes the
+floorplan, so it was reviewed in the same way, by a reviewer who had no
+part in it, on the trial databases at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Read data still crosses the row on M6: 271 read-data nets run more
+       than a pair's width over the row (the worst 172 um), and five nets
+       from one read multiplexer cell to the next, both in the top row,
+       rise into the band (up to 116 um of M6, 212.7 ps at SS on the
+       global route, against 375 ps on run r7's worst).
+     - minor
+     - None yet. M6 over the row fell from 98,674 to 46,749 um, and these
+       nets stay under the limit on the global route. A tighter M6
+       adjustment over the row or a fence for the multiplexer under it is
+       the next step if routing shows a miss.
+     - sign-off electrical on run r9's routed database
+   * - B2
+     - Global placement still puts 222 cells over the band, 186 of them of
+       the read multiplexer, and legalizing them moves cells up to 89 um
+       (+9% HPWL, placed WNS -1.9 ps). The placer runs at its lowest
+       feasible density (0.59 against a target of 0.60), so 2% more cell
+       area would make it ignore the target.
+     - minor
+     - The taps comment and the plan now say what happens. The placed WNS
+       is recovered at the tree and at global routing (+10.2 ps).
+     - setup at sign-off on run r9; the cell count of any later netlist
+       against the room left
+   * - B3
+     - The hold figure quoted at global routing (+34.8 ps) is the slow
+       corner's; at FF it is +9.4 ps.
+     - minor
+     - The run record gives both.
+     - hold at sign-off on run r9
+   * - B4
+     - The rows under the channel mouths fill to 80 to 90% (hold buffers,
+       repair buffers, read-data registers), against 32 to 47% before.
+     - minor
+     - None, the global route has no overflow there.
+     - detailed routing and DRC on run r9
+   * - B5
+     - The plan, the taps comment and the run record spoke of strips
+       between the pairs, which abut one another.
+     - minor
+     - Text corrected: the band is the five channels and the strips west
+       and east of the row.
+     - this review

@@ -446,19 +446,23 @@ directly, so a later netlist of slightly different area keeps the outline.
 The ten SRAMs form one row flush with the north core edge, in five pairs
 (W0, W1, K, V, W2 from west to east). Each pair faces a shared 10 um channel,
 and no standard cell is placed anywhere in the band of the SRAM row, neither
-in the channels nor in the strips between the pairs: the taps stage removes
-those rows, since the placer honours only missing rows. Each pair's read
-data runs down its own channel and over its own macros, and the read
-multiplexer that selects among the pairs sits below the row, where every
-layer is free. In runs r5 and r7 the band kept its rows, and the placer put
-the read multiplexer and repair buffers among the SRAM read-data pins. Their
-nets from one pair to another then had only M6 to cross the row over the
-macros, shared with the straps, and took long detours: 15 pins broke the
-slew limit in run r5 and one (375 ps) in run r7. Run r6 emptied only the
-channels, and the read multiplexer moved into the strips between the pairs
-with 63 slew misses. With the whole band empty, the trial on run r7's
-netlist had no pin over the slew limit at global routing (run record "SLVT
-setup margin and the last slew pin"). A fakeram_256x128 is
+in the channels nor in the strips west and east of the row (the pairs abut
+one another): the taps stage removes those rows, since legalization honours
+only missing rows. The read multiplexer that selects among the pairs then
+sits below the row, where every layer is free, and only read data crosses
+the row, on M5 to M7 over the macros. In runs r5 and r7 the channels kept
+their rows, and the placer put the read multiplexer and repair buffers among
+the SRAM read-data pins. Their nets from one multiplexer cell to the next
+then had only M6 to cross the row, shared with the straps, and took long
+detours: 15 pins broke the slew limit in run r5 and one (375 ps) in run r7.
+Run r6 emptied only the channels, and the read multiplexer moved into the
+strips west and east of the row with 63 slew misses. With the whole band
+empty, the trial on run r7's netlist had no pin over the slew limit at
+global routing (run record "SLVT setup margin and the last slew pin"). The
+price is placement room: the free area falls from 33,290 to 28,119 um2, the
+global placer's lowest feasible density rises from 0.50 to 0.59 against its
+target of 0.60, and the rows just under the channel mouths fill to 80 to
+90% with hold buffers and read-data registers. A fakeram_256x128 is
 16.72 x 84 um with all its pins on M4 at its left edge, and in the N orientation its clock, enable and
 address pins are at the top of that edge. The row is therefore placed upside
 down, the west macro of a pair in S and the east one in FS, so both pin edges

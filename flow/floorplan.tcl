@@ -97,10 +97,8 @@ dict for {pair index} $sram_pairs {
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
     }
-    # The blockage is soft, so repair and hold buffers and some of the read
-    # multiplexer still sit at the SRAM pins. Run r6 kept the channels empty
-    # (hard blockage, no rows) and lost 63 ps of setup on the SRAM reads and
-    # gained slew misses, so the channels stay open to cells.
+    # The placer ignores this blockage. What keeps cells out of the channel
+    # is the taps stage, which removes the rows of the whole SRAM band.
     set blockage [odb::dbBlockage_create $block [expr {$pair_x + $sram_width}] $row_y \
         [expr {$pair_x + $sram_width + $channel}] [lindex $core 3]]
     $blockage setSoft

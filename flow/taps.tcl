@@ -8,12 +8,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # SRAM band
 # No cell goes beside the SRAMs, neither in the channels nor in the strips
-# between the pairs, so the rows that tapcell left there go, with their taps
-# and end caps. With rows there, the placer put the read multiplexer among
-# the SRAM read-data pins, and its nets from one pair to another had only M6
-# over the macros to cross the row: run r7 kept one at 375 ps of slew after
-# routing, run r5 fifteen. Below the row every layer is free. Global
-# placement ignores blockages but keeps off sites without rows.
+# west and east of the row, so the rows that tapcell left there go, with
+# their taps and end caps. With rows in the channels, the placer put the
+# read multiplexer and repair buffers among the SRAM read-data pins, and
+# their nets from one pair to another had only M6 over the macros to cross
+# the row: run r7 kept one at 375 ps of slew after routing, run r5 fifteen.
+# Global placement still puts a few hundred cells over the band, and
+# legalization then moves them to the nearest row below it.
 set block [ord::get_db_block]
 set band_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {

@@ -54,8 +54,8 @@ The slew pin
 
 ``wire9689/A`` reads 375.0 ps at SS against the library's 320 ps. Its
 driver ``_115301_`` (AO222x2, LVT) is a read multiplexer cell at the north
-end of the strip between the W1 and K pairs, and its one load, a BUFx10 that
-repair put in the strip east of K, lies 71 um away. Over the SRAM row only
+end of the W1 channel, and its one load, a BUFx10 that repair put in the K
+channel, lies 71 um away. Over the SRAM row only
 M5 to M7 are free and M6 is the one horizontal layer, shared with the
 straps, so the route runs about 227 um. Run r7's record showed that neither
 an SLVT driver nor an LVT load changes the figure.
@@ -84,8 +84,8 @@ incrementally:
    global_route: 3 detour buffers, 11 slew pins over, WNS -19.9 ps
 
 ``wire9689/A`` rose to 415.4 ps and ``_115342_/C`` reached 601.2 ps: the
-strips between the pairs are full, legalizing the buffers moved the read
-multiplexer cells around them, and those nets took new detours over the
+channels are full, legalizing the buffers moved the read multiplexer cells
+around them, and those nets took new detours over the
 row. This was rejected.
 
 With the swaps of run r7 and the two trials above, three attempts have
@@ -157,8 +157,7 @@ The SRAM band kept empty
 ------------------------
 
 The read multiplexer sat among the SRAM read-data pins because the band of
-the SRAM row still had rows in the channels and in the strips between the
-pairs. With every row piece above the bottom of the row removed (2,205
+the SRAM row still had rows in its channels. With every row piece above the bottom of the row removed (2,205
 pieces with their 4,726 taps and end caps), the same netlist was taken
 through global routing at 4 threads:
 
@@ -172,6 +171,9 @@ through global routing at 4 threads:
    global_route: round 1, timing repair, 2 slew pins over, WNS 4.2 ps
    global_route: round 2, design repair, 0 slew pins over, WNS 4.2 ps
    global_route: round 2, timing repair, 0 slew pins over, WNS 10.2 ps
+
+The stage reports hold at SS (+34.8 ps); at FF the same database holds by
++9.4 ps (run r7's flow: +1.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +199,15 @@ through global routing at 4 threads:
    * - overflow
      - 0
      - 0
+   * - global route wire length
+     - 1,055,560 um
+     - 1,166,336 um
    * - stage time
      - 16 minutes at 8 threads
      - 8 minutes at 4 threads
 
-The floorplan check now fails on a row or a cell in the band. It was seen
-to fail on run r7's placement (2,211 row pieces listed) and to pass on the
-trial's. The taps stage of commit 882bb41 makes this the flow.
+The 2,205 pieces are the rows of the strips west and east of the SRAM row
+and of the five channels, 315 rows each (the pairs abut one another). The
+floorplan check now fails on a row or a cell in the band. It was seen to
+fail on run r7's placement, which has 2,205 row pieces and 9,670 cells in
+the band, and to pass on the trial's. The taps stage of commit 882bb41 makes this the flow.
