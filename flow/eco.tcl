@@ -29,12 +29,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # slew on the routed wires
-# Global routing repairs slew on its own estimate of the wires, and run r5's
-# detailed route left 15 pins over the library's 320 ps at SS, on long read
-# multiplexer nets. The RVT driver of each net with a pin over 90% of the
-# limit goes to LVT, which has the same footprint and a stronger output, so
-# this comes before the hold swaps and they see its delays.
+# Global routing repairs slew on its own estimate of the wires, and a few
+# read multiplexer nets take a longer detailed route than that estimate. The
+# driver of each net with a pin over 90% of the library's limit goes one Vt
+# faster, RVT to LVT, or LVT to SLVT where its hold slack allows, since the
+# versions share the footprint. This comes before the hold swaps, so they
+# see its delays. On run r9 an SLVT driver took the one such pin from 332.3
+# to 303.5 ps.
 set eco_slew_limit 288
+set eco_slvt_hold_guard 20
 sta::find_delays
 set slew_drivers 0
 foreach net [[ord::get_db_block] getNets] {
@@ -42,18 +45,20 @@ foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {![regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L twin]} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst > $eco_slew_limit && [[ord::get_db] findMaster $twin] ne "NULL"} {
-        replace_cell [$inst getName] $twin
-        incr slew_drivers
-    }
+    if {$worst <= $eco_slew_limit || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set output [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+    if {[string match *_SL $twin] && [get_property $output slack_min] < $eco_slvt_hold_guard} continue
+    replace_cell [$inst getName] $twin
+    incr slew_drivers
 }
-puts "eco: $slew_drivers drivers to LVT for slew over $eco_slew_limit ps"
+puts "eco: $slew_drivers drivers one Vt faster for slew over $eco_slew_limit ps"
 
 # Each round reads the pins of the failing paths first, then their slacks,
 # then makes the swaps, because a slack query or a swap invalidates the
@@ -63,7 +68,6 @@ puts "eco: $slew_drivers drivers to LVT for slew over $eco_slew_limit ps"
 set eco_hold_margin 10
 set eco_setup_guard 20
 set eco_setup_target 20
-set eco_slvt_hold_guard 20
 set eco_rounds 20
 # On run r4 the swap to RVT raised a driver's slew by up to 23% (281 to 345
 # ps, against the library's 320), so only cells below 240 ps are slowed.
