@@ -8,11 +8,11 @@ clock. These notes give what the chip around it must provide and what it
 can rely on. What is seen at the ports and registers is specified in
 *Challis-TSVAD interface*.
 
-The figures from layout come from run r7, the best routed database so far
-(scripts of commit f48a765). Run r7 is not signed off, because one pin is
-over the slew limit (run record "Repair on incremental routes"). A later
-closing run will replace its figures. Each figure names its run, and most of
-them stand in the tables below, so that they can be replaced row by row.
+The figures from layout in the tables below come from run r7 (scripts of
+commit f48a765) where they name it. Run r9 (run record "SRAM band kept
+empty, routed") keeps every standard cell out of the SRAM band and is the
+latest routed database; the hand-off views in ``views/`` are run r9's, and
+its figures replace run r7's as the tables are brought up to date.
 
 Clocks
 ------
@@ -325,7 +325,7 @@ netlist with the shift constraints. Their limits are these:
 - The kit's extraction rules hold one RC set, so the parasitics of the SS and
   FF views are the same nominal ones, and the corners differ only in the
   cells.
-- In the models of run r7 and of commit 055891b none of the 116 pins of the
+- In the models of runs r7 and r9 none of the 116 pins of the
   control port (AXI4-Lite, ``irq`` and ``cfg_rst_n``) has a setup, hold or clock-to-output arc, and
   neither has ``scan_in[6]``, whose first flip-flop is a control register.
   Every one of these pins is on a cfg_clk register, and the models carry no
@@ -371,7 +371,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the final
 database. Some of them are also kept in ``views/``, where sign-off checks
-that they equal the ones just built. Those in ``views/`` come from run r7.
+that they equal the ones just built. Those in ``views/`` come from run r9.
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +388,13 @@ that they equal the ones just built. Those in ``views/`` come from run r7.
      - see below
    * - timing models, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - ``challis_tsvad_ss.lib``, ``challis_tsvad_ff.lib``
-     - run r7, with the limits given above
+     - run r9, with the limits given above
    * - scan-inserted netlist
      - ``challis_tsvad.v``
-     - run r7
+     - run r9, without filler and tap cells
    * - parasitics, SS and FF
      - ``challis_tsvad_ss.spef``, ``challis_tsvad_ff.spef``
-     - run r7, one RC set
+     - run r9, one RC set
    * - constraints, functional and shift
      - ``challis_tsvad_func.sdc``, ``challis_tsvad_shift.sdc``
      - see below
@@ -408,7 +408,7 @@ On M7 each track is obstructed by one minimum-width wire, except the 1,471
 reserved tracks, so a top router sees only the reserved tracks and the pins
 free over the block. The view script finds the tracks from the database's
 M7 track grid and the reserved pitch, and the own check ``make lef_tracks``
-reads the written abstract back: on the views of commit 055891b it found all
+reads the written abstract back: on run r9's views it found all
 1,471 reserved tracks open, the other 2,941 tracks obstructed, and all 270
 signal pins and both supply pins present. It was seen to fail on a planted
 obstruction over a reserved track, an open ordinary track and a missing VDD
@@ -420,5 +420,5 @@ budgets are resolved against the clock arrival at the port registers there,
 and nothing outside the views is sourced. Each file is then read in a fresh
 ``sta`` session on the views' netlist with the kit's slow Liberty, where it
 must load without warning and leave no timing problem (both modes: 2 clocks,
-0 problems, on the views of commit 055891b). The files are in picoseconds and
+0 problems, on run r9's views). The files are in picoseconds and
 femtofarads (``set_units`` on their second line).

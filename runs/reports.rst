@@ -1,64 +1,61 @@
-Report excerpts of run r7
+Report excerpts of run r9
 =========================
 
 These are short excerpts of three reports that the specification asks for,
-all from run r7 (scripts of commit f48a765, final database
-``build/flow/final.odb`` with the ECO parasitics ``build/flow/eco.spef``).
-The next closing run replaces them.
+all from run r9 (run record "SRAM band kept empty, routed": final database
+``build/flow/final.odb`` with the ECO parasitics ``build/flow/eco.spef``,
+and the run's sign-off bench logs).
 
 Stall and broadcast nets
 ------------------------
 
 ``make stall_broadcast CHECK_SPEF=build/flow/eco.spef`` times the stall
-copies and the broadcast registers at SS with propagated clocks. The table
-rows below are those of run r7's own check (``build/checks/stall_broadcast.rpt``).
-The summary lines were added to the script afterwards, and the script was run
-again on the same database and parasitics (about 90 seconds at 4
-threads). It gave the same rows and the same verdict, with these summary
-lines. Times are in
-ps. Arrivals at a lane, an SRAM or a unit are the latest over its endpoints.
+copies and the broadcast registers at SS with propagated clocks
+(``build/checks/stall_broadcast.rpt``). Times are in ps. Arrivals at a lane,
+an SRAM or a unit are the latest over its endpoints.
 
 .. code-block:: text
 
    source               registers drivers max_fanout  loads endpoints worst_slack       units earliest   latest  spread
-   stall_core                   1      12          6     16       242       145.0     4 units    787.4   1056.0   268.6
-   stall_groups[0]              1       6          9     15       108       236.1     8 lanes    626.2    893.0   266.8
-   stall_groups[1]              1       4         11     12       100       302.1     8 lanes    610.6    817.9   207.3
-   stall_groups[2]              1       4         11     12        94       348.8     8 lanes    604.5    792.1   187.6
-   stall_groups[3]              1       5         11     12        83       346.9     8 lanes    630.5    778.2   147.7
-   stall_gru                    1       9          8     15       440       205.1     3 units    826.0    926.2   100.2
-   stall_pairs[0]               1       4          4      5         4       580.7     2 SRAMs    574.6    609.8    35.2
-   stall_pairs[1]               1       4          4      5         4       546.7     2 SRAMs    632.4    652.2    19.9
-   stall_pairs[2]               1       3          4      5         4       562.0     2 SRAMs    606.5    631.9    25.4
-   stall_pairs[3]               1       6          6      7        26       350.6     3 units    590.4    792.7   202.3
-   stall_pairs[4]               1       4          6      7        47       168.0     3 units    710.6    997.9   287.3
-   stall_softmax                1       5         10     18       594       259.5     1 units    851.3    851.3     0.0
-   broadcast_root              17      59          4     85        68       634.4    4 copies    528.3    546.0    17.7
-   broadcast_copy[0]           17      51          8    153       136       414.5     8 lanes    760.5    789.2    28.7
-   broadcast_copy[1]           17      68          6    153       136       490.0     8 lanes    593.2    703.7   110.5
-   broadcast_copy[2]           17      65          8    153       136       485.2     8 lanes    628.1    706.9    78.8
-   broadcast_copy[3]           17      49          9    169       152       455.9     8 lanes    629.1    718.6    89.5
+   stall_core                   1       8          6     16       237       118.4     4 units    699.9   1037.9   338.0
+   stall_groups[0]              1       6          9     15       105       284.8     8 lanes    621.5    801.4   179.9
+   stall_groups[1]              1       4         11     12       104       370.9     8 lanes    643.9    735.0    91.1
+   stall_groups[2]              1       5         11     12        91       264.2     8 lanes    697.2    827.2   130.0
+   stall_groups[3]              1       4         11     12        88       299.1     8 lanes    663.3    795.2   131.9
+   stall_gru                    1       6          8     15       467       119.2     3 units    798.4    975.6   177.2
+   stall_pairs[0]               1       7          4      5         4       493.2     2 SRAMs    606.0    664.1    58.1
+   stall_pairs[1]               1       3          4      5         4       539.6     2 SRAMs    629.4    633.8     4.4
+   stall_pairs[2]               1       4          4      5         4       574.4     2 SRAMs    567.1    575.6     8.5
+   stall_pairs[3]               1       3          6      7        21       430.7     3 units    627.1    700.4    73.3
+   stall_pairs[4]               1       6          4      7        37       196.1     3 units    676.3    888.7   212.4
+   stall_softmax                1       6         10     18       644       268.3     1 units    834.8    834.8     0.0
+   broadcast_root              17      69          4     85        68       585.1    4 copies    533.9    548.9    15.1
+   broadcast_copy[0]           17      72          7    153       136       528.1     8 lanes    553.1    634.6    81.5
+   broadcast_copy[1]           17      59          8    153       136       529.9     8 lanes    591.9    637.2    45.3
+   broadcast_copy[2]           17      35          8    153       136       442.5     8 lanes    588.7    711.3   122.7
+   broadcast_copy[3]           17      43          9    169       152       515.7     8 lanes    594.4    641.6    47.2
 
    Summary
-     stall to lanes           32 of 32 lanes, latest arrival 604.5 (lane 23) to 893.0 (lane 5), spread 288.5, worst slack 236.1
-     broadcast to lanes       32 of 32 lanes, latest arrival 593.2 (lane 9) to 789.2 (lane 4), spread 196.0, worst slack 414.5
-     stall to SRAM enables    10 of 10 SRAM chip enables (ce_in), latest arrival 574.6 (W0 east) to 721.1 (V east), spread 146.5, worst slack 477.3
-     stall to softmax         594 endpoints, latest arrival 851.3, worst slack 259.5
-     stall group copies       4 of 4 copies, latest arrival 778.2 (stall_groups[3]) to 893.0 (stall_groups[0]), spread 114.8, worst slack 236.1
-     broadcast group copies   4 of 4 copies, latest arrival 703.7 (broadcast_copy[1]) to 789.2 (broadcast_copy[0]), spread 85.5, worst slack 414.5
-     broadcast root           latest arrival at the copies 528.3 to 546.0, spread 17.7
+     stall to lanes           32 of 32 lanes, latest arrival 621.5 (lane 7) to 827.2 (lane 17), spread 205.7, worst slack 264.2
+     broadcast to lanes       32 of 32 lanes, latest arrival 553.1 (lane 7) to 711.3 (lane 17), spread 158.2, worst slack 442.5
+     stall to SRAM enables    10 of 10 SRAM chip enables (ce_in), latest arrival 567.1 (W2 west) to 700.8 (V east), spread 133.7, worst slack 440.0
+     stall to softmax         644 endpoints, latest arrival 834.8, worst slack 268.3
+     stall group copies       4 of 4 copies, latest arrival 735.0 (stall_groups[1]) to 827.2 (stall_groups[2]), spread 92.2, worst slack 264.2
+     broadcast group copies   4 of 4 copies, latest arrival 634.6 (broadcast_copy[0]) to 711.3 (broadcast_copy[2]), spread 76.7, worst slack 442.5
+     broadcast root           latest arrival at the copies 533.9 to 548.9, spread 15.0
      fanout                   largest 11 (stall_groups[1]), limit 32 for every driver
 
-   CHECK stall_broadcast PASS worst slack 145.0 ps, largest fanout 11 (limit 32), 12 stall copies, final.odb
+   CHECK stall_broadcast PASS worst slack 118.4 ps, largest fanout 11 (limit 32), 12 stall copies, final.odb
 
-The worst stall path (145.0 ps) is from ``stall_core`` in the sequencer.
-The stall reaches the 32 lanes up to 288.5 ps apart, and lane group 0 gets
-it last. Every driver stays well inside the fanout limit. The slack at the SRAM chip enables rests on the
+The worst stall path (118.4 ps) is from ``stall_core`` in the sequencer.
+The stall reaches the 32 lanes up to 205.7 ps apart (run r7: 288.5 ps), and
+the broadcast 158.2 ps apart. Every driver stays well inside the fanout
+limit. The slack at the SRAM chip enables rests on the
 typical-only SRAM view and is an estimate.
 
 The check's bad case (``make stall_broadcast_bad``) hangs every stall load
-on ``stall_core`` in a copy of the database. It was run with the new
-summary, and the check failed as it should, on the fanout, the slack and the
+on ``stall_core`` in a copy of the database. It was run on run r7's
+database with the summary lines, and the check failed as it should, on the fanout, the slack and the
 eleven copies left without a path:
 
 .. code-block:: text
@@ -68,14 +65,14 @@ eleven copies left without a path:
 Randomized stall
 ----------------
 
-The bench run ``+test=stall +seed=3 +frames=16`` of run r7's recorded
-sign-off (``build/signoff/record/bench/run.test=stall,seed=3,frames=16.log``)
-prints:
+The bench run ``+test=stall +seed=3 +frames=16`` of run r9's sign-off
+(``build/signoff/r9/bench/run.test=stall,seed=3,frames=16.log``) prints:
 
 .. code-block:: text
 
    case workload: 24 frames, running 16
    stall episodes: 3
+   stalled cycles shown at the ports, each checked by the lane assertions: 20565
    BENCH PASS
    SIGNOFF clock core_clk 0.909000 140697
 
@@ -83,22 +80,23 @@ The run drives random gaps on the input, random delays on every AXI4-Lite
 channel and an output that is held, trickled and burst, with register
 traffic alongside. BENCH PASS means that every output beat of the 16 frames
 matched the model bit for bit, over 140,697 core_clk cycles. The three
-stall episodes are output holds that
-left a backlog of three frames, which the output FIFO cannot hold without
-stalling the engine. The gate-level runs of the same test on the synthesized
-and the final netlist passed too, from four start states each.
+stall episodes are output holds that left a backlog of three frames, which
+the output FIFO cannot hold without stalling the engine.
 
-The log gives no count of stalled cycles in which every lane register was
-checked frozen. The freeze is checked by the lane assertions in the RTL,
-which are compiled into this build and stop the run at the first lane
-register that changes while its stall copy is high, but they count nothing.
-So run r7 shows that no asserted lane register changed while its stall
-copy was high, but not how many stalled cycles were checked. The gate-level runs have no such assertions.
+The bench cannot see the stall itself, so it counts the cycles in which the
+ports prove the engine stalled: a FRAME_COUNT read during an output hold
+that shows 20 or more computed beats not taken with the next frame waiting,
+or a count that has not moved for longer than a frame may take. In each of
+those 20,565 cycles the lane assertions in the RTL, compiled into this build,
+checked every lane register against its stall copy, and none changed. The
+count is a lower bound: a scratch build that recorded the stall signal itself
+found 23,242 stalled cycles in this run, and every counted cycle among them.
+The gate-level runs have no such assertions.
 
 Scan chains
 -----------
 
-``make scan_shift`` traced the chains in run r7's final database, wrote its
+``make scan_shift`` traced the chains in run r9's final database, wrote its
 netlist and shifted a pattern through every chain in Verilator
 (``build/checks/scan_shift.log``):
 
