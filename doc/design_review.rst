@@ -215,7 +215,9 @@ part in it, on the trial databases at global routing.
        nets stay under the limit on the global route. A tighter M6
        adjustment over the row or a fence for the multiplexer under it is
        the next step if routing shows a miss.
-     - sign-off electrical on run r9's routed database
+     - Run r9: one such net reached 332.3 ps after routing; the ECO's SLVT
+       driver took it to 303.5 ps, and sign-off electrical passes (worst
+       slew 303.5 ps at SS)
    * - B2
      - Global placement still puts 222 cells over the band, 186 of them of
        the read multiplexer, and legalizing them moves cells up to 89 um
@@ -225,20 +227,21 @@ part in it, on the trial databases at global routing.
      - minor
      - The taps comment and the plan now say what happens. The placed WNS
        is recovered at the tree and at global routing (+10.2 ps).
-     - setup at sign-off on run r9; the cell count of any later netlist
-       against the room left
+     - Run r9: sign-off setup +20.6 ps at SS. A later netlist's cell count
+       must be held against the room left.
    * - B3
      - The hold figure quoted at global routing (+34.8 ps) is the slow
        corner's; at FF it is +9.4 ps.
      - minor
      - The run record gives both.
-     - hold at sign-off on run r9
+     - Run r9: sign-off hold +10.0 ps at FF
    * - B4
      - The rows under the channel mouths fill to 80 to 90% (hold buffers,
        repair buffers, read-data registers), against 32 to 47% before.
      - minor
      - None, the global route has no overflow there.
-     - detailed routing and DRC on run r9
+     - Run r9: detailed routing clean after seven passes (26,931 to 0,
+       run r7 27,671 to 0), sign-off DRC and routing pass
    * - B5
      - The plan, the taps comment and the run record spoke of strips
        between the pairs, which abut one another.

@@ -56,3 +56,71 @@ keeps 20 ps of hold slack:
 
 Run r7's record said that an SLVT driver did not change its pin
 (375.0 ps). That probe was not repeated, and this one disagrees with it.
+
+Sign-off
+--------
+
+The views went into ``views/`` before the sign-off, so that it compares
+what it rebuilt with them. The first whole run (``-j 8``, 42 minutes,
+``--record``) passed 28 checks and failed electrical only on its pending
+row, which named run r7's slew pin and had nothing under it any more:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row challis_tsvad:electrical: remove the row
+   SIGNOFF FAIL challis_tsvad (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The row was removed, and the whole sign-off ran again on the same database
+with ``--record`` (``build/signoff/r9b``, 49 minutes at ``-j 7`` beside a
+CI run), and ``runs/signoff.csv`` holds its figures:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS challis_tsvad: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r7
+     - Run r9
+   * - setup WNS at SS, TT, FF (func)
+     - +0.4, +144.8, +214.1 ps
+     - +20.6, +178.2, +250.5 ps
+   * - hold WNS at SS, TT, FF (both modes)
+     - +13.9, +11.3, +5.7 ps
+     - +28.0, +19.3, +10.0 ps
+   * - worst slew at SS
+     - 375.0 ps (1 pin over 320)
+     - 303.5 ps
+   * - IR drop VDD, VSS
+     - 1.33%, 1.25%
+     - 1.00%, 0.96%
+   * - power at TT on the workload
+     - 73.68 mW
+     - 73.84 mW
+   * - cells routed, SLVT
+     - 94,780, 0
+     - 94,184, 14
+   * - routed wire (sign-off)
+     - 0.855 m
+     - 0.981 m
+   * - stall and broadcast worst slack, lane spread of the stall
+     - 145.0 ps, 288.5 ps
+     - 118.4 ps, 205.7 ps
+   * - clock skew at SS (insertion)
+     - 53.1 ps (346.5 to 399.6)
+     - 58.2 ps (302.8 to 361.0)
+
+Every own check passed on the final database (``make checks``, 11
+minutes): the four-state reset run, SLVT 14 of 94,184 cells, no metal on the
+1,471 reserved M7 tracks, all of them open in the LEF, the stall and
+broadcast report, the clock tree, and the scan shift of 3,032 bits through
+each of the eight chains.
+
+The routed wire grew by 15%, because the read data now runs from the pins
+down the channels to cells below the row. Run r9 was built in steps, as
+said above, and not by one ``make signoff`` from a clean clone.

@@ -159,3 +159,23 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations (run r7's routing)
      - 14,798
      - `SLVT setup margin and the last slew pin <r8_slvt_eco.rst>`_
+   * - r8
+     - ``make signoff`` from a clean clone of commit 055891b, stopped in the second pass of detailed routing for run r9; run r7's figures exactly through global routing
+     - 94,780
+     - +10.1 (global routing)
+     - 0
+     -
+     - 0
+     -
+     - 14,798
+     - `SLVT setup margin and the last slew pin <r8_slvt_eco.rst>`_
+   * - r9
+     - SRAM band kept empty, built in steps: GDS, views, whole sign-off (28 pass; electrical failed only on run r7's stale pending row), then again with ``--record``: SIGNOFF PASS, 29 checks
+     - 94,184
+     - +20.6 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0 router violations after 7 passes; sign-off DRC passes
+     - 14,743
+     - `SRAM band kept empty, routed <r9_sram_band.rst>`_

@@ -1,15 +1,15 @@
 name,figure,value
 challis_tsvad,bench_frame_cycles,1462
 challis_tsvad,bench_frame_latency,1517
-challis_tsvad,cell_area_um2,14797.9
+challis_tsvad,cell_area_um2,14743
 challis_tsvad,core_area_um2,52051.1
 challis_tsvad,die_area_um2,53062.2
 challis_tsvad,excepted_endpoints,0
 challis_tsvad,exceptions,1
-challis_tsvad,hold_slack_ns,0.005724
+challis_tsvad,hold_slack_ns,0.010033
 challis_tsvad,period_ns,0.909
-challis_tsvad,power_mw,73.6828
-challis_tsvad,setup_slack_ns,0.000385
+challis_tsvad,power_mw,73.8378
+challis_tsvad,setup_slack_ns,0.020641
 challis_tsvad,synth_cells,82301
-challis_tsvad,timed_endpoints,87950
-challis_tsvad,wire_length_um,854990
+challis_tsvad,timed_endpoints,88157
+challis_tsvad,wire_length_um,981148
