@@ -325,12 +325,21 @@ netlist with the shift constraints. Their limits are these:
 - The kit's extraction rules hold one RC set, so the parasitics of the SS and
   FF views are the same nominal ones, and the corners differ only in the
   cells.
-- In the models of runs r7 and r9 none of the 116 pins of the
-  control port (AXI4-Lite, ``irq`` and ``cfg_rst_n``) has a setup, hold or clock-to-output arc, and
-  neither has ``scan_in[6]``, whose first flip-flop is a control register.
-  Every one of these pins is on a cfg_clk register, and the models carry no
-  path of that generated clock. Until they do, the top must time the control
-  port on the netlist with the parasitics and the constraints.
+- OpenSTA's model writer leaves out a clock generated inside the block, so
+  the models are written with cfg_clk folded into core_clk: the cfg_clk
+  registers take core_clk through their clock gate, as they do in the
+  flow's hold view. Every pin of the control port (AXI4-Lite, ``irq`` and
+  ``cfg_rst_n``) and ``scan_in[6]`` and ``scan_in[7]`` therefore has its
+  setup, hold or clock-to-output arc related to ``core_clk``, with the
+  gate's delay inside. The block's control registers see only the edges in
+  which ``cfg_clk_en`` is high, every second one. Timed on the model alone,
+  the top sees one core_clk period (909 ps) between the fabric and these
+  registers instead of one cfg_clk period, which is pessimistic. The top
+  may give these paths a multicycle of 2 for setup and 1 for hold, counted
+  in core_clk (``-end`` towards the block, ``-start`` from it), because
+  ``cfg_clk_en`` is the divider of the fabric's clock. The committed models
+  were written so on run r9's final database (409 arcs, against 225
+  before, when these pins had none).
 
 Power
 -----
