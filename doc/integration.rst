@@ -3,16 +3,15 @@ Integration notes
 
 Challis-TSVAD is a flat hard block of 282.366 x 187.920 um, placed once per
 chip beside the DSP cluster. It holds ten fakeram_256x128 SRAMs and about
-95,000 standard cells (94,780 in run r7) and runs on the cluster's 1.1 GHz
+94,000 standard cells (94,184 in run r9) and runs on the cluster's 1.1 GHz
 clock. These notes give what the chip around it must provide and what it
 can rely on. What is seen at the ports and registers is specified in
 *Challis-TSVAD interface*.
 
-The figures from layout in the tables below come from run r7 (scripts of
-commit f48a765) where they name it. Run r9 (run record "SRAM band kept
-empty, routed") keeps every standard cell out of the SRAM band and is the
-latest routed database; the hand-off views in ``views/`` are run r9's, and
-its figures replace run r7's as the tables are brought up to date.
+The layout figures in these notes come from run r9 (run record "SRAM band
+kept empty, routed"), which ran the flow of commit 882bb41 with the ECO of
+commit 41882b6 at 8 threads. Run r9 is the latest routed database, and the
+hand-off views in ``views/`` were built from it.
 
 Clocks
 ------
@@ -48,30 +47,30 @@ balance the clock of its own launching and capturing registers against
      - FF
      - Run
    * - ``core_clk`` mean arrival at the registers
-     - 343.6 ps
-     - 253.5 ps
-     - 204.5 ps
-     - r7, sign-off clocks
+     - 303.7 ps
+     - 224.4 ps
+     - 180.7 ps
+     - r9, sign-off clocks
    * - cfg_clk mean arrival at the registers
-     - 352.7 ps
-     - 256.1 ps
-     - 202.9 ps
-     - r7, sign-off clocks
+     - 319.6 ps
+     - 234.9 ps
+     - 188.4 ps
+     - r9, sign-off clocks
    * - ``core_clk`` insertion over every sink
-     - 346.5 to 399.6 ps
+     - 302.8 to 361.0 ps
      -
-     - 203.4 to 243.3 ps
-     - r7, ``make clock_tree``
-   * - skew at the 193 core_clk port registers (limit 45.5 ps)
-     - 16.1 ps
-     - 12.4 ps
-     - 12.6 ps
-     - r7, sign-off clocks
+     - 178.6 to 217.4 ps
+     - r9, ``make clock_tree``
+   * - skew at the 192 core_clk port registers (limit 45.5 ps)
+     - 13.7 ps
+     - 11.2 ps
+     - 9.8 ps
+     - r9, sign-off clocks
    * - skew at the 106 cfg_clk port registers (limit 90.9 ps)
-     - 9.5 ps
-     - 8.1 ps
-     - 7.5 ps
-     - r7, sign-off clocks
+     - 9.4 ps
+     - 7.3 ps
+     - 6.8 ps
+     - r9, sign-off clocks
 
 Resets
 ------
@@ -127,37 +126,37 @@ arrival.
      - Clock
      - Input delay
      - Output delay
-     - Worst setup slack at SS (run r7)
+     - Worst setup slack at SS (run r9)
    * - ``s_axis_*``, ``m_axis_*``, ``rst_n``, ``cfg_clk_en``
      - south
      - core_clk
      - 360 ps
      - 400 ps
-     - inputs +25.6 ps, outputs +88.0 ps
+     - inputs +44.0 ps, outputs +83.1 ps
    * - ``s_axil_*``, ``irq``, ``cfg_rst_n``
      - west
      - cfg_clk
      - 1,000 ps
      - 900 ps
-     - inputs +448.3 ps, outputs +555.0 ps
+     - inputs +392.4 ps, outputs +520.5 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - core_clk
      - 360 ps
      - 400 ps
-     - inputs +244.4 ps, outputs +32.3 ps
+     - inputs +247.7 ps, outputs +229.8 ps
    * - ``scan_en``
      - south
      - core_clk
      - 100 ps
      -
-     - +3,983.6 ps in the shift mode
+     - +4,153.5 ps in the shift mode
 
-The slack column was read with OpenROAD on run r7's final database with its
+The slack column was read with OpenROAD on run r9's final database with its
 ECO parasitics and the sign-off constraints, in the functional mode and, for
-``scan_en``, in the shift mode. The sign-off of run r7 met setup (+0.4 ps at
-SS) and hold (+5.7 ps at FF) over every path, the ports included, and its
-worst output hold is +44.1 ps at FF.
+``scan_en``, in the shift mode. The sign-off of run r9 met setup (+20.6 ps
+at SS) and hold (+10.0 ps at FF) over every path, the ports included, and
+its worst output hold is +49.3 ps at FF.
 
 Scan
 ----
@@ -181,7 +180,7 @@ and a chain of odd length returns its input inverted.
    :header-rows: 1
 
    * - Chain
-     - Length (run r7)
+     - Length (run r9)
      - Returns its input
    * - 0, 1, 3, 4, 6
      - 1,986
@@ -191,7 +190,7 @@ and a chain of odd length returns its input inverted.
      - inverted
 
 The scan shift simulation (``make scan_shift``) traced these chains in run
-r7's final database, 15,891 flip-flops in all, and shifted 3,032 bits
+r9's final database, 15,891 flip-flops in all, and shifted 3,032 bits
 through every chain with none wrong.
 
 Power grid and IR drop
@@ -218,18 +217,18 @@ assumes an ideal supply on all 26.
      - 1.6 um
      - 21.6 um
      - 1.071 to 186.849 um
-     - r7, database and LEF
+     - r9, database and LEF
    * - VDD
      - 7.880 + 21.6 k to 9.480 + 21.6 k um
      - 1.6 um
      - 21.6 um
      - 1.071 to 186.849 um
-     - r7, database and LEF
+     - r9, database and LEF
 
 The static IR drop limit is 2% per rail. Drops at the two levels add, so the
 2% is shared between the block and the top, and the top's grid may drop at
 the block's M9 pins no more than the block leaves. The sign-off computes the
-drop at 0.70 V (TT) with the block's workload power of 73.68 mW, about
+drop at 0.70 V (TT) with the block's workload power of 73.84 mW, about
 105 mA, with each SRAM counted as described under "Power".
 
 .. list-table::
@@ -241,22 +240,22 @@ drop at 0.70 V (TT) with the block's workload power of 73.68 mW, about
      - Left for the top at the pins
      - Run
    * - VDD
-     - 1.33% (9.29 mV)
+     - 1.00% (7.00 mV)
      - 2% (14.0 mV)
-     - 0.67% (4.7 mV)
-     - r7, sign-off ir
+     - 1.00% (7.0 mV)
+     - r9, sign-off ir
    * - VSS
-     - 1.25% (8.77 mV)
+     - 0.96% (6.75 mV)
      - 2% (14.0 mV)
-     - 0.75% (5.2 mV)
-     - r7, sign-off ir
+     - 1.04% (7.2 mV)
+     - r9, sign-off ir
 
 Reserved M7 tracks
 ------------------
 
 Every third M7 track over the block is kept empty for the audio-fabric buses
 that cross it. The tracks lie at x = 0.016 + 0.192 k um from the die origin,
-k = 0 to 1,470, and run the full height of the die. In run r7 none of the
+k = 0 to 1,470, and run the full height of the die. In run r9 none of the
 1,471 tracks carries any metal of the block, and no signal of the block runs
 above M7 (``make m7_tracks``). The block's own M7 signal wires and supply
 risers use the tracks between them and keep the minimum spacing to them.
@@ -284,7 +283,7 @@ span from one run to the next.
    * - Pins
      - Edge, layer
      - Allowed span
-     - Pin centres in run r7
+     - Pin centres in run r9
    * - ``scan_in[7:0]``
      - south, M5
      - 5% to 15% of the width
@@ -345,10 +344,10 @@ Power
 -----
 
 On the sustained workload (bench run ``workload``, frames back to back at
-1,462 cycles each) the sign-off counts 73.68 mW at TT (run r7). Of this,
-51.10 mW is in the ten SRAMs: 31.10 mW from the fakeram Liberty, which is
+1,462 cycles each) the sign-off counts 73.84 mW at TT (run r9). Of this,
+51.30 mW is in the ten SRAMs: 31.30 mW from the fakeram Liberty, which is
 typical only, and 20 mW that the sign-off adds, 2 mW for each SRAM on top of
-its Liberty power. The logic takes the other 22.59 mW, of which 7.92 mW is
+its Liberty power. The logic takes the other 22.54 mW, of which 8.09 mW is
 in the clock network. Leakage is 1.38 mW, and 1.29 mW of it comes from the
 SRAMs' Liberty. The activity comes from a run without cell delays, so glitch
 power is left out. The block runs each hop in a burst of about 1.3 us and
@@ -390,7 +389,7 @@ that they equal the ones just built. Those in ``views/`` come from run r9.
      - State
    * - layout
      - ``challis_tsvad.gds``
-     - run r7: sign-off DRC (on 111 of the die's 551 windows) and LVS (traced
+     - run r9: sign-off DRC (on 111 of the die's 551 windows) and LVS (traced
        metal, since the kit has no LVS deck) pass
    * - abstract
      - ``challis_tsvad.lef``
