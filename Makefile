@@ -197,7 +197,8 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef || status=1; \
 	exit $$status
 
-# layout picture for the README and runs/, from the latest placed database
-picture: $(BUILD)/place.odb
-	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' | $(OPENROAD) > $(LOGS)/picture.log 2>&1
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/place.def runs/layout.png
+# layout picture for the README and runs/, from the routed database
+PICTURE_ODB ?= $(BUILD)/final.odb
+picture: $(PICTURE_ODB)
+	echo 'read_db $(PICTURE_ODB); write_def $(BUILD)/picture.def' | $(OPENROAD) > $(LOGS)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png
