@@ -10,8 +10,10 @@ can rely on. What is seen at the ports and registers is specified in
 
 The layout figures in these notes come from run r9 (run record "SRAM band
 kept empty, routed"), which ran the flow of commit 882bb41 with the ECO of
-commit 41882b6 at 8 threads. Run r9 is the latest routed database, and the
-hand-off views in ``views/`` were built from it.
+commit 41882b6 at 8 threads. Run r10, the clean run of Release 1.0 (commit
+029be44, run record "Release 1.0: the clean run"), repeated run r9's
+database and every sign-off figure, so the figures hold for the release.
+The hand-off views in ``views/`` equal those that run r10 built.
 
 Clocks
 ------
@@ -379,7 +381,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the final
 database. Some of them are also kept in ``views/``, where sign-off checks
-that they equal the ones just built. Those in ``views/`` come from run r9.
+that they equal the ones just built. Those in ``views/`` equal run r10's.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,13 @@
-Report excerpts of run r9
-=========================
+Report excerpts of run r10
+==========================
 
 These are short excerpts of three reports that the specification asks for,
-all from run r9 (run record "SRAM band kept empty, routed": final database
-``build/flow/final.odb`` with the ECO parasitics ``build/flow/eco.spef``,
-and the run's sign-off bench logs).
+on the final database of the release run r10 (run record "Release 1.0: the
+clean run": ``build/flow/final.odb`` with the ECO parasitics
+``build/flow/eco.spef``, and the run's sign-off bench logs in
+``build/signoff/full``). Run r10 repeated run r9, and each report below
+equals run r9's line for line, apart from tool run times and the source
+paths in the bench log.
 
 Stall and broadcast nets
 ------------------------
@@ -65,8 +68,8 @@ eleven copies left without a path:
 Randomized stall
 ----------------
 
-The bench run ``+test=stall +seed=3 +frames=16`` of run r9's sign-off
-(``build/signoff/r9/bench/run.test=stall,seed=3,frames=16.log``) prints:
+The bench run ``+test=stall +seed=3 +frames=16`` of run r10's sign-off
+(``build/signoff/full/bench/run.test=stall,seed=3,frames=16.log``) prints:
 
 .. code-block:: text
 
@@ -96,7 +99,7 @@ The gate-level runs have no such assertions.
 Scan chains
 -----------
 
-``make scan_shift`` traced the chains in run r9's final database, wrote its
+``make scan_shift`` traced the chains in run r10's final database, wrote its
 netlist and shifted a pattern through every chain in Verilator
 (``build/checks/scan_shift.log``):
 

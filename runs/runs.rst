@@ -179,3 +179,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 7 passes; sign-off DRC passes
      - 14,743
      - `SRAM band kept empty, routed <r9_sram_band.rst>`_
+   * - r10
+     - release run: ``make signoff`` from a clean clone of commit 029be44, SIGNOFF PASS with 28 checks and every own check; run r9 repeated to the last digit; then ``--release`` on its build: SIGNOFF PASS, 30 checks
+     - 94,184
+     - +20.6 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0 router violations after 7 passes; sign-off DRC passes
+     - 14,743
+     - `Release 1.0: the clean run <r10_release.rst>`_
