@@ -340,7 +340,12 @@ netlist with the shift constraints. Their limits are these:
   in core_clk (``-end`` towards the block, ``-start`` from it), because
   ``cfg_clk_en`` is the divider of the fabric's clock. The committed models
   were written so on run r9's final database (409 arcs, against 225
-  before, when these pins had none).
+  before, when these pins had none). In a small top read by ``sta`` at SS,
+  with ideal clocks, one fabric register on a divide-by-2 clock of
+  ``core_clk`` driving ``s_axil_awvalid`` and another capturing
+  ``s_axil_awready``, both paths were timed against the model's arcs at one
+  core_clk period, +587.8 ps in and +708.3 ps out. No other top-level use
+  of the models was tried.
 
 Power
 -----
