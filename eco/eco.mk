@@ -100,11 +100,14 @@ eco-route-once:
 	$(call eco_stage,route,ECO_DEF=$(ECO_FLOW)/place.def TOUCHED=$(ECO_FLOW)/touched_nets.txt GUIDES=$(ECO_FLOW)/route.guides \
 	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt EXTRA=$(ECO_FLOW)/route.extra.txt ROUTED_DEF=$(ECO_FLOW)/route.def)
 
-# Vt swaps of new cells on the routed wires, and the final database
+# Vt swaps of new cells on the routed wires, the final database, and the
+# slow corner's figures on it
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/routed.odb eco/timing.tcl
 	$(call eco_stage,timing,CORNER=slow)
 	@mv $(ECO_LOGS)/timing.log $(ECO_LOGS)/timing_slow.log
 	$(call eco_stage,timing,CORNER=fast)
+	@mv $(ECO_LOGS)/timing.log $(ECO_LOGS)/timing_fast.log
+	$(call eco_stage,timing,CORNER=slow FINAL=1)
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/stream_gds.py
 	$(call STREAM_GDS,$(ECO_FLOW)/final.def,$@,$(ECO_LOGS)/gds.log)

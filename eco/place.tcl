@@ -164,8 +164,13 @@ foreach name [dict keys $touched] {
 puts "eco_place: [llength $new_cells] cells added, $removed removed, $emptied nets emptied"
 
 # first places
-# Each new cell starts at the mean of the placed pins on its nets, taken
-# over nets of at most 24 pins so that clock and enable trees do not pull.
+# Each new cell starts at the mean of the placed pins on its data nets of at
+# most 40 pins. Clock, scan and enable trees do not pull: a new flip-flop
+# gets its clock from whichever leaf or gate lies nearest once placed. Nor
+# does a D input that another new flip-flop drives, so each copy of the
+# floor sits by what it drives and the last copy ends beside the clamps.
+# Every new cell starts at the core's centre, and a cone ten gates deep
+# needs about sixty passes to settle between its released ends.
 set is_new [dict create]
 foreach inst $new_cells { dict set is_new [$inst getName] 1 }
 
@@ -188,14 +193,21 @@ set core [$block getCoreArea]
 foreach inst $new_cells {
     $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
 }
-for {set pass 0} {$pass < 8} {incr pass} {
+for {set pass 0} {$pass < 60} {incr pass} {
     foreach inst $new_cells {
         set x 0.0
         set y 0.0
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {CLK SE SI}} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+            if {$pin eq "D"} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [dict exists $is_new [[$driver getInst] getName]]
+                    && [string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+            }
             foreach other [$net getITerms] {
                 set load [$other getInst]
                 if {$load eq $inst || (![$load isPlaced] && [lsearch -exact $new_cells $load] < 0)} continue
@@ -276,25 +288,32 @@ proc gate_clones {net} {
     return [dict get $clones [regsub {_[0-9]+$} [$gate getName] {}]]
 }
 
+# the net above a buffer tree
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# A clock pin may take any leaf of the tree above its net, other pins only
+# the nets below theirs, which keeps hold buffers ahead of them.
 set tree_cache [dict create]
-proc candidates_of {net} {
+proc candidates_of {net {whole 0}} {
     global tree_cache
-    set key [$net getName]
+    set key [list [$net getName] $whole]
     if {![dict exists $tree_cache $key]} {
         set candidates {}
-        foreach root [gate_clones $net] { lappend candidates {*}[tree_nets $root] }
+        set top [expr {$whole ? [tree_root $net] : $net}]
+        foreach root [gate_clones $top] { lappend candidates {*}[tree_nets $root] }
         dict set tree_cache $key $candidates
     }
     return [dict get $tree_cache $key]
 }
 
-set moved_pins 0
-set stayed 0
-foreach iterm $hung {
-    set net [$iterm getNet]
-    set candidates [candidates_of $net]
-    if {[llength $candidates] < 2} continue
-    lassign [centre [$iterm getInst]] x y
+# The nearest pin of a leaf with room for more sinks
+proc nearest_leaf {candidates x y room} {
     set best ""
     set best_distance 0
     foreach candidate $candidates {
@@ -305,7 +324,7 @@ foreach iterm $hung {
             incr loads
             if {![buffer_like [$load getInst]]} { set leaf 1 }
         }
-        if {$loads >= 24 || !$leaf} continue
+        if {$loads + $room > 24 || !$leaf} continue
         foreach point [net_pins $candidate] {
             lassign $point px py
             set distance [expr {abs($px - $x) + abs($py - $y)}]
@@ -315,6 +334,101 @@ foreach iterm $hung {
             }
         }
     }
+    return [list $best $best_distance]
+}
+
+# clock gates beside the new flip-flops
+# New flip-flops whose gate has no leaf with room within 20 um get a clone of
+# the gate among them, with the gate's enable and scan enable. The clone's
+# clock pin is then hung like any other pin, so it takes the nearest leaf of
+# the clock tree above the gate. A long gated net to a far group gave the
+# flip-flops 200 ps of clock slew and a late launch.
+# buffers between a net and the top of its tree
+proc tree_depth {net} {
+    set depth 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} { return $depth }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr depth
+    }
+}
+
+set level_of [dict create]
+set groups [dict create]
+foreach iterm $hung {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+set clock_gates 0
+dict for {name pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [centre [$iterm getInst]] px py
+        set x [expr {$x + $px / [llength $pins]}]
+        set y [expr {$y + $py / [llength $pins]}]
+    }
+    set net [$block findNet $name]
+    lassign [nearest_leaf [candidates_of $net] $x $y [llength $pins]] best distance
+    if {$best ne "" && $distance <= 20 * $dbu} continue
+
+    set gate [[$net getFirstOutput] getInst]
+    set clone [odb::dbInst_create $block [$gate getMaster] eco_clock_gate_$clock_gates]
+    set clone_net [odb::dbNet_create $block eco_clock_gate_net_$clock_gates]
+    $clone_net setSigType [$net getSigType]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach pin {CLK SE} {
+        set iterm [$clone findITerm $pin]
+        $iterm connect [[$gate findITerm $pin] getNet]
+        touch [$iterm getNet]
+        lappend hung $iterm
+    }
+    # The enable crosses to the clone through a buffer beside its driver,
+    # which would otherwise carry the long wire itself and slow the
+    # released gates on the same net.
+    set enable [[$gate findITerm ENA] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_clock_gate_enable_$clock_gates]
+    set buffered [odb::dbNet_create $block eco_clock_gate_enable_net_$clock_gates]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $buffered
+    [$clone findITerm ENA] connect $buffered
+    touch $enable
+    $buffer setLocation {*}[[[$enable getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    dict set is_new [$buffer getName] 1
+    dict set level_of [$clone getName] [tree_depth [[$gate findITerm CLK] getNet]]
+    $clone setLocation [expr {round($x)}] [expr {round($y)}]
+    $clone setPlacementStatus PLACED
+    lappend new_cells $clone
+    dict set is_new [$clone getName] 1
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $clone_net
+        set hung [lsearch -all -inline -not -exact $hung $iterm]
+    }
+    touch $net
+    incr clock_gates
+}
+puts "eco_place: $clock_gates clock gates cloned beside their new flip-flops"
+
+set moved_pins 0
+set stayed 0
+foreach iterm $hung {
+    set net [$iterm getNet]
+    set candidates [candidates_of $net [expr {[[$iterm getMTerm] getName] eq "CLK"}]]
+    # A cloned gate takes a leaf as deep in the tree as its original's, so
+    # that its flip-flops keep the original's clock latency.
+    if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $level_of [[$iterm getInst] getName]]} {
+        set level [dict get $level_of [[$iterm getInst] getName]]
+        set candidates [lmap candidate $candidates { expr {[tree_depth $candidate] == $level ? $candidate : [continue]} }]
+    }
+    if {[llength $candidates] < 2} continue
+    lassign [centre [$iterm getInst]] x y
+    set best [lindex [nearest_leaf $candidates $x $y 1] 0]
     if {$best ne "" && $best ne $net} {
         $iterm disconnect
         $iterm connect $best
@@ -414,51 +528,88 @@ proc scan_hold_buffer {iterm} {
     incr scan_hold_buffers
 }
 
-# A new flip-flop goes just after a released one of its chain, on the same
-# clock leaf where there is one and in the same clock domain always, so the
-# shift paths keep the skew of the released chain.
+# The new flip-flops of one clock leaf form one run of a chain, ordered by
+# nearest neighbour, after the nearest released flip-flop of the same clock
+# domain, on the same leaf where one is. Shift steps inside a run keep one
+# leaf, so only its two ends can need a hold buffer.
 set released_flops {}
 dict for {name chain} $chain_of {
     set inst [$block findInst $name]
     set clock [[$inst findITerm CLK] getNet]
     lappend released_flops [list $inst $chain [$clock getName] [clock_domain $clock]]
 }
+set runs [dict create]
 foreach flop $new_flops {
-    lassign [centre $flop] x y
-    set clock [[$flop findITerm CLK] getNet]
+    dict lappend runs [[[$flop findITerm CLK] getNet] getName] $flop
+}
+foreach leaf [lsort [dict keys $runs]] {
+    set flops [dict get $runs $leaf]
+    set clock [$block findNet $leaf]
     set domain [clock_domain $clock]
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        lassign [centre $flop] px py
+        set x [expr {$x + $px / [llength $flops]}]
+        set y [expr {$y + $py / [llength $flops]}]
+    }
     set ranked {}
     foreach entry $released_flops {
-        lassign $entry inst chain leaf flop_domain
+        lassign $entry inst chain flop_leaf flop_domain
         if {$flop_domain ne $domain} continue
         lassign [centre $inst] px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$leaf ne [$clock getName]} { set distance [expr {$distance + 1000000000}] }
+        if {$flop_leaf ne $leaf} { set distance [expr {$distance + 1000000000}] }
         lappend ranked [list $distance $inst $chain]
     }
     set placed 0
-    foreach entry [lsort -integer -index 0 $ranked] {
+    foreach entry [lsort -real -index 0 $ranked] {
         lassign $entry distance previous chain
         set length [lindex $lengths $chain]
-        set trial [lreplace $lengths $chain $chain [expr {$length + 1}]]
+        set trial [lreplace $lengths $chain $chain [expr {$length + [llength $flops]}]]
         if {[tcl::mathfunc::max {*}$trial] > floor(1.01 * [tcl::mathfunc::min {*}$trial])} continue
         set following [scan_flops_on [[$previous findITerm QN] getNet]]
         if {[llength $following] != 1} continue
         set next [lindex $following 0]
+
+        # nearest neighbour from the released flip-flop ahead
+        set order {}
+        set left $flops
+        set here [centre $previous]
+        while {[llength $left]} {
+            set best_index 0
+            set best_distance ""
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [centre [lindex $left $index]] px py
+                set distance [expr {abs($px - [lindex $here 0]) + abs($py - [lindex $here 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_index $index
+                    set best_distance $distance
+                }
+            }
+            set flop [lindex $left $best_index]
+            lappend order $flop
+            set left [lreplace $left $best_index $best_index]
+            set here [centre $flop]
+        }
+
         set si [$next findITerm SI]
         set link [$si getNet]
         $si disconnect
-        [$flop findITerm SI] connect $link
-        $si connect [[$flop findITerm QN] getNet]
+        foreach flop $order {
+            [$flop findITerm SI] connect $link
+            set link [[$flop findITerm QN] getNet]
+        }
+        $si connect $link
         # A shift step between two clock leaves gets a buffer for hold.
-        if {[[$previous findITerm CLK] getNet] ne $clock} { scan_hold_buffer [$flop findITerm SI] }
+        if {[[$previous findITerm CLK] getNet] ne $clock} { scan_hold_buffer [[lindex $order 0] findITerm SI] }
         if {[[$next findITerm CLK] getNet] ne $clock} { scan_hold_buffer $si }
-        lset lengths $chain [expr {$length + 1}]
-        lappend released_flops [list $flop $chain [$clock getName] $domain]
+        lset lengths $chain [expr {$length + [llength $flops]}]
+        foreach flop $order { lappend released_flops [list $flop $chain $leaf $domain] }
         set placed 1
         break
     }
-    if {!$placed} { error "eco: no chain can take [$flop getName]" }
+    if {!$placed} { error "eco: no chain can take the new flip-flops on $leaf" }
 }
 puts "eco_place: chains after [join $lengths { }], $scan_hold_buffers hold buffers on shift steps between clock leaves"
 
@@ -516,8 +667,12 @@ foreach inst [$block getInsts] {
         dict set released_names [$inst getName] 1
     }
 }
-# A new gate that drives more than four loads goes up one drive strength.
-# The next larger drive is found by name (AO21x1 to AO21x2).
+# Each new gate and flip-flop is sized for its load: at least one drive
+# step for each 3 fF, counted as 0.6 fF a pin and 0.15 fF a micron of the
+# net's half perimeter. Drives of one cell are found by name (AO21x1,
+# AO21x2). The new gates are SLVT: the clamp sits on a path that had
+# 394 ps at SS in release 1.0 and is some 450 ps deep in the other flavors.
+# They add about 1% to the SLVT share.
 proc barred {name} {
     global dont_use
     foreach pattern $dont_use {
@@ -526,37 +681,60 @@ proc barred {name} {
     return 0
 }
 
-proc stronger {master} {
+proc drive_for {master need} {
     if {![regexp {^(.*x)([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> stem drive vt]} { return "" }
-    set best ""
-    set best_drive 0
+    set drives {}
     foreach lib [[ord::get_db] getLibs] {
         foreach cell [$lib getMasters] {
             set name [$cell getName]
-            if {[string first $stem $name] != 0 || [barred $name]} continue
+            # scan flip-flops are barred from synthesis only
+            if {[string first $stem $name] != 0 || ($stem ne "SDFHx" && [barred $name])} continue
             if {![regexp "^[string map {. \\.} $stem](\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> other]} continue
-            if {$other > $drive && ($best eq "" || $other < $best_drive)} {
-                set best $name
-                set best_drive $other
-            }
+            lappend drives [list $other $name]
         }
     }
-    return $best
+    set drives [lsort -integer -index 0 $drives]
+    foreach entry $drives {
+        if {[lindex $entry 0] >= $need} { return [lindex $entry 1] }
+    }
+    return [lindex $drives end 1]
 }
 
-set upsized 0
+proc load_estimate {net} {
+    global dbu
+    set pins 0
+    set box ""
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        if {[input_pin $iterm]} { incr pins }
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+    }
+    lassign $box x0 y0 x1 y1
+    return [expr {0.6 * $pins + 0.15 * (($x1 - $x0) + ($y1 - $y0)) / $dbu}]
+}
+
+set resized 0
 foreach inst $new_cells {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG|TIE)} $master]} continue
+    if {[regexp {^(DFF|ICG|TIE)} $master] || [string match eco_scan_hold_* [$inst getName]]} continue
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[llength [[$output getNet] getITerms]] <= 5} continue
-    set twin [stronger $master]
-    if {$twin eq ""} continue
-    replace_cell [$inst getName] $twin
-    incr upsized
+    set flavor $master
+    if {![string match SDFH* $master]} {
+        regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL flavor
+    }
+    set need [expr {int(ceil([load_estimate [$output getNet]] / 3.0))}]
+    set sized [drive_for $flavor $need]
+    if {$sized eq "" || $sized eq $master} continue
+    replace_cell [$inst getName] $sized
+    incr resized
 }
-puts "eco_place: $upsized new gates one drive stronger"
+puts "eco_place: $resized new gates sized for their loads"
 
 # The rest of the timing is repaired on the routed wires, by threshold
 # voltage swaps of new cells, which keep every footprint and wire. The

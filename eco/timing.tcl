@@ -1,9 +1,10 @@
 # Gain floor ECO: timing on the routed wires, mended by Vt swaps of new cells
 #
-# Run once with CORNER=slow for setup and then with CORNER=fast for hold,
-# one corner a session as sign-off times them. Only cells that the ECO added
-# may change, and only between versions of one cell that share its
-# footprint, so no wire moves.
+# Run with CORNER=slow for setup and hold, then with CORNER=fast for hold,
+# one corner a session as sign-off times them, and last with CORNER=slow and
+# FINAL=1 for the slow corner's figures on the final database. Only cells
+# that the ECO added may change, and only between versions of one cell that
+# share its footprint, so no wire moves.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -14,11 +15,20 @@ set corner $::env(CORNER)
 read_libraries $corner
 read_lef $eco_lef
 foreach lib [set eco_${corner}_libs] { read_liberty $lib }
-read_db $eco_dir/routed.odb
+set database [expr {[info exists ::env(FINAL)] ? "final" : "routed"}]
+read_db $eco_dir/$database.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 read_spef $eco_dir/routed.spef
 set block [ord::get_db_block]
+
+# After a clock gate changed flavor, the slow session's own figures came
+# out hundreds of ps off, while a new session on the same cells agreed with
+# the paths. The figures are therefore read in a session of their own.
+if {$database eq "final"} {
+    report_stage eco_timing_$corner
+    exit
+}
 
 # new cells, and the swaps of the slow session
 set new_cells [dict create]
@@ -26,7 +36,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match eco_cell_* $name] || [string match csr.floor.* $name]
         || [string match sequencer.floor_copy* $name] || [string match sequencer.frame_floor* $name]
-        || [string match eco_scan_hold_* $name]} {
+        || [string match eco_scan_hold_* $name] || [string match eco_clock_gate_* $name]} {
         dict set new_cells $name 1
     }
 }
@@ -45,55 +55,118 @@ report_stage eco_timing_${corner}_before
 # Each round takes the paths of the failing endpoints and swaps their new
 # cells: for setup one Vt faster (RVT to LVT, LVT to SLVT), for hold one Vt
 # slower (SLVT to LVT, LVT to RVT) where the cell had 30 ps of setup slack.
-set kind [dict get {slow max fast min} $corner]
-set target [dict get {slow 20 fast 10} $corner]
-set swaps 0
-for {set round 0} {$round < 10} {incr round} {
-    set ends [find_timing_paths -path_delay $kind -slack_max $target -group_path_count 10000 -endpoint_path_count 1]
-    set chosen [dict create]
-    foreach path_end $ends {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+# A hold miss at a flip-flop behind a new clock gate also takes that gate
+# one Vt faster, so the capture clock comes earlier, where its flip-flops
+# had 30 ps of setup slack. The slow session mends setup and then hold,
+# the fast session hold.
+proc faster {master} {
+    if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] || [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} { return $twin }
+    return ""
+}
+
+proc slower {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin] || [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} { return $twin }
+    return ""
+}
+
+# setup slack of a new cell, as the slow session read it after its setup swaps
+proc setup_slack_of {inst} {
+    global setup_slack
+    set name [$inst getName]
+    if {[dict exists $setup_slack $name]} { return [dict get $setup_slack $name] }
+    return -1e9
+}
+
+# worst setup slack at a cell's outputs, or at the inputs of a gate's flip-flops
+proc live_setup_slack {inst} {
+    set name [$inst getName]
+    set worst 1e9
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[$sink getMTerm] getName] ne "CLK"} continue
+            foreach pin {D SI} {
+                set input [sta::find_pin [[$sink getInst] getName]/$pin]
+                if {$input ne "NULL" && $input ne ""} { set worst [expr {min($worst, [get_property $input slack_max])}] }
+            }
+        }
+        return $worst
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    return $worst
+}
+
+proc mend {kind target} {
+    global corner new_cells
+    set swaps 0
+    for {set round 0} {$round < 10} {incr round} {
+        set ends [find_timing_paths -path_delay $kind -slack_max $target -group_path_count 10000 -endpoint_path_count 1]
+        # The cells of every path are read before any slack, because a
+        # slack query updates the timing and frees the paths found.
+        set cells {}
+        foreach path_end $ends {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            }
+            if {$kind eq "min"} {
+                set end [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+                set clock [$end findITerm CLK]
+                if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getFirstOutput] ne "NULL"} {
+                    set gate [[[$clock getNet] getFirstOutput] getInst]
+                    if {[string match ICG* [[$gate getMaster] getName]]} { lappend cells [list gate $gate] }
+                }
+            }
+        }
+        set chosen [dict create]
+        foreach entry $cells {
+            set capture_gate [expr {[lindex $entry 0] eq "gate"}]
+            set inst [lindex $entry end]
             set name [$inst getName]
-            if {![dict exists $new_cells $name]} continue
+            if {![dict exists $new_cells $name] || [dict exists $chosen $name]} continue
             set master [[$inst getMaster] getName]
             if {$kind eq "max"} {
-                if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} continue
+                set twin [faster $master]
             } else {
-                if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 30} continue
-                if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin] && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} continue
+                if {[setup_slack_of $inst] < 30} continue
+                set twin [expr {$capture_gate ? [faster $master] : [slower $master]}]
             }
-            if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
             dict set chosen $name $twin
         }
+        dict for {name twin} $chosen { replace_cell $name $twin }
+        incr swaps [dict size $chosen]
+        puts "eco_timing: $corner $kind round $round, [llength $ends] endpoints under $target ps, [dict size $chosen] swaps"
+        if {![dict size $chosen]} break
     }
-    dict for {name twin} $chosen { replace_cell $name $twin }
-    incr swaps [dict size $chosen]
-    puts "eco_timing: $corner round $round, [llength $ends] endpoints under $target ps, [dict size $chosen] swaps"
-    if {![dict size $chosen]} break
+    return $swaps
 }
-puts "eco_timing: $corner, $swaps swaps"
-report_stage eco_timing_$corner
 
+set swaps 0
 if {$corner eq "slow"} {
-    # each new cell's master and the worst setup slack at its outputs
+    incr swaps [mend max 20]
     sta::find_delays
+    foreach name [dict keys $new_cells] {
+        dict set setup_slack $name [live_setup_slack [$block findInst $name]]
+    }
+    incr swaps [mend min 10]
+    puts "eco_timing: $corner, $swaps swaps"
+
+    # each new cell's master and its worst setup slack
     set channel [open $eco_dir/timing_swaps.txt w]
     foreach name [lsort [dict keys $new_cells]] {
-        set inst [$block findInst $name]
-        set worst 1e9
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
-            set worst [expr {min($worst, [get_property $pin slack_max])}]
-        }
-        puts $channel [list $name [[$inst getMaster] getName] $worst]
+        puts $channel [list $name [[[$block findInst $name] getMaster] getName] [dict get $setup_slack $name]]
     }
     close $channel
     exit
 }
+incr swaps [mend min 10]
+puts "eco_timing: $corner, $swaps swaps"
+report_stage eco_timing_$corner
 
 # No extraction ran in this session, so the database still holds every
 # patch of the router and is written as it is.

@@ -46,12 +46,14 @@ reason = "scan flip-flops are swapped in and stitched into eight chains at layou
 # The gates listed are those that the patch leaves with no load: the part of
 # the read data and response logic that the new logic replaces. The
 # new flip-flops and clock gates of GAIN_FLOOR and its two copies hang on
-# the released clock tree. Fillers are not compared.
+# the released clock tree, the copies behind clones of their released
+# clock gates (eco_clock_gate_*) placed among them. Fillers are not
+# compared.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "csr.floor.*", "sequencer.floor_copy*", "sequencer.frame_floor*",
+    "csr.floor.*", "sequencer.floor_copy*", "sequencer.frame_floor*", "eco_clock_gate_*",
     "_076179_", "_076243_", "_076447_", "_076505_", "_076506_", "_076507_",
     "_076508_", "_076509_", "_076511_", "_076512_", "_076513_", "_076514_",
     "_076515_", "_076516_", "_076517_", "_076518_", "_076519_", "_076520_",
@@ -67,19 +69,20 @@ except = [
     "_076913_", "_076914_", "_076915_", "_076916_", "_076917_", "_076918_",
     "load_slew1385",
 ]
-reason = "the patch removes the gates whose loads it takes over, and adds registers and clock gates on the released tree"
+reason = "the patch removes the gates whose loads it takes over, and adds registers, clock gates and clones of released clock gates on the released tree"
 
 # ECO goals, from the patch that eco/netlist_patch.py writes and the stages
-# before the detailed route: 47 flip-flops and clock gates, 806 copied
-# gates, 60 inverters that feed released drivers and 26 hold buffers on
-# shift steps added (939), 79 gates removed, and no released cell moved. The
-# nets routed again are the 2,583 that the route stage lays anew (the 1,301
-# that the placement touches, 1,279 released nets with M1 or M2 wires over a
-# new cell, and 3 that a first route's violations named) and the 79 nets
-# removed with their gates.
+# before sign-off: 45 flip-flops and 2 clock gates of the patch, 806 copied
+# gates, 60 inverters that feed released drivers, 2 clones of released clock
+# gates with 2 enable buffers, and 8 hold buffers on shift steps added
+# (925), 79 gates removed, and no released cell moved. The nets routed again
+# are the 2,347 that the route stage lays anew (the 1,287 that the placement
+# touches, 1,054 released nets with M1 or M2 wires over a new cell, and 6
+# that a first route's violations named) and the 79 nets removed with their
+# gates.
 [[goal]]
 figure = "cells_added"
-max = 939
+max = 925
 
 [[goal]]
 figure = "cells_removed"
@@ -91,7 +94,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2662
+max = 2426
 
 # Hand-off views of release 1.1 from the ECO database
 [[rebuilt]]
