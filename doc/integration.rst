@@ -451,18 +451,41 @@ the chip it is the same block with one more register:
 - Software that never writes 0x018 sees release 1.0's gains bit for bit,
   since the register resets to 0 and every gain is at least 1. A read of
   0x018 is now answered OKAY (it was SLVERR).
-- The new logic sits in three places: the register beside the control
-  port on the west edge, its two copies in the sequencer, and the clamp on
-  the GRU's output beat south of the lane array. The new flip-flops hang on
-  leaves of the released clock tree and join scan chains 5, 6 and 7, which
-  grow from 1,987, 1,986 and 1,987 to 1,995, 2,005 and 2,005 flip-flops.
+- The new logic sits in four places: the register beside the control port
+  on the west edge, its frame-start copy in the sequencer's area, the
+  second copy between that and the clamps, and the four clamps beside the
+  GRU's beat register and the output FIFO in the south-east. The two copies
+  are clocked by clones of their released clock gates, placed among them.
+  The new flip-flops join scan chains 4, 5 and 6, which grow from 1,986,
+  1,987 and 1,986 to 2,001, 2,002 and 2,001 flip-flops.
 - The clamp lengthens only paths inside the block, from the beat register
-  to the output FIFO. The timing models of release 1.1 will be written by
-  the same view script from the ECO database, and how their arcs differ from
-  release 1.0's will be given here once they are built.
+  and the second copy to the output FIFO.
 
-``make eco`` builds the views of release 1.1 into
-``build/eco/tree/build/views``. They have not been built yet, since the ECO's
-routing is not finished (run record "Release 1.1: the gain floor ECO, first
-layout runs").
+The views of release 1.1 (``views/1.1``) are written by the release's view
+script from the ECO database of run r12 (``make eco-views``). Against
+release 1.0's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference from release 1.0
+   * - LEF
+     - none in the macro's pins, obstructions or size; the supply pins are
+       listed in the other order
+   * - Liberty, SS and FF
+     - the same 272 pins and 411 arcs. 11 arcs differ, all on the control
+       port: the clock-to-output of ``s_axil_rdata[2]``, ``s_axil_rdata[5]``
+       and ``s_axil_rresp[1]`` is up to 6.8 ps later at SS (3.3 ps at FF),
+       and 8 setup or hold arcs of the control inputs move by under 0.5 ps
+   * - SDC
+     - the same constraints; the reference pins of the port delays name
+       other clock-tree sinks
+   * - UPF
+     - none
+
+The abstract for the chip's floorplan can therefore stay release 1.0's. The
+port budgets of the control port are met with the later outputs, since
+they are timed inside the block against the same budgets by the ECO's
+sign-off.
 

@@ -130,13 +130,14 @@ eco-bench: $(ECO)/design.json
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/eco_bench
 
 # sign-off of release 1.1 and the own checks on its database; the reset
-# check simulates the patched RTL in the tree
+# check simulates the patched RTL in the tree, and the chains may be 1%
+# apart, as the plan allows the ECO
 ECO_CHECKS := slvt_share m7_tracks lef_tracks stall_broadcast clock_tree scan_shift
 eco-checks: eco
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECKS_DIR=build/checks/eco CHECK_ODB=$(ECO_FLOW)/final.odb \
 	    CHECK_SPEF=$(ECO_FLOW)/routed.spef CHECK_LEF=$(ECO_VIEWS)/challis_tsvad.lef \
-	    CHECK_NETLIST=$(ECO_VIEWS)/challis_tsvad.v || status=1; \
+	    CHECK_NETLIST=$(ECO_VIEWS)/challis_tsvad.v SCAN_SHIFT_ARGS="--balance-percent 1" || status=1; \
 	( cd $(ECO_TREE) && $(MAKE) --no-print-directory reset_xcheck ) || status=1; \
 	exit $$status
 

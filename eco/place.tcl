@@ -77,10 +77,13 @@ proc eco_target {kind args} {
 }
 
 proc eco_cell {name master source} {
-    global new_cells
+    global new_cells clock_gate_cell
     set block [ord::get_db_block]
-    # flip-flops go in as their scan twins, as in the flow
+    # Flip-flops go in as their scan twins and clock gates as the tree's
+    # gate cell, as in the flow. An ICGx1 gave its eight flip-flops 76 ps of
+    # clock slew at TT.
     set scan [scan_twin $master]
+    if {[string match ICG* $master]} { set master $clock_gate_cell }
     set cell [expr {$scan ne "" ? $scan : [[ord::get_db] findMaster $master]}]
     if {$cell eq "NULL"} { error "eco: no master $master" }
     set inst [odb::dbInst_create $block $cell [db_name $name]]
@@ -125,12 +128,15 @@ proc eco_rewire {name pin kind args} {
     if {$kind ne "new"} { lappend hung $iterm }
 }
 
+# A removed gate's sites are filled again later, unless a new cell takes them.
 set removed 0
+set removed_sites {}
 proc eco_remove {name} {
-    global removed
+    global removed removed_sites
     set inst [find_inst $name]
     if {$inst eq "NULL"} { error "eco: no instance $name" }
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    lappend removed_sites [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
     incr removed
 }
@@ -439,6 +445,55 @@ foreach iterm $hung {
     }
 }
 puts "eco_place: $moved_pins pins moved to a nearer net of their tree, $stayed kept where no tree net has room"
+
+# fanout of released drivers
+# A released net to which the patch gives many loads keeps its driver, and
+# the new loads go behind buffers of their own, at most 20 to a buffer,
+# each placed among its loads. The multiplexers after the four clamps, for
+# one, take both nets of the released out_last register: 98 new loads on
+# an x2 buffer and an x4 inverter.
+set fanout_buffers 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $is_new [[$driver getInst] getName]]} continue
+    set loads 0
+    set new_loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {![input_pin $iterm]} continue
+        incr loads
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} { set clock 1 }
+        if {[dict exists $is_new [[$iterm getInst] getName]]} { lappend new_loads $iterm }
+    }
+    if {$clock || $loads <= 24 || [llength $new_loads] < 4} continue
+    set ordered [lsort -integer -index 1 [lmap iterm $new_loads { list $iterm {*}[centre [$iterm getInst]] }]]
+    set count [expr {int(ceil([llength $ordered] / 20.0))}]
+    set size [expr {int(ceil([llength $ordered] / double($count)))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lrange $ordered $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eco_fanout_buffer_$fanout_buffers]
+        set output [odb::dbNet_create $block eco_fanout_net_$fanout_buffers]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set x 0.0
+        set y 0.0
+        foreach entry $group {
+            lassign $entry iterm px py
+            $iterm disconnect
+            $iterm connect $output
+            set x [expr {$x + $px / [llength $group]}]
+            set y [expr {$y + $py / [llength $group]}]
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        dict set is_new [$buffer getName] 1
+        incr fanout_buffers
+    }
+}
+puts "eco_place: $fanout_buffers buffers for new loads on released nets"
 
 # scan
 # The chains stay within 1% of the shortest.
@@ -808,7 +863,35 @@ foreach filler $displaced {
         incr added_fillers
     }
 }
-puts "eco_place: [llength $fillers] fillers, $restored back in place, [llength $displaced] displaced by new cells, $added_fillers one-site fillers added"
+# the sites of removed gates, likewise, in the gate's Vt
+set gap_fillers 0
+foreach entry $removed_sites {
+    lassign $entry name master x y orient
+    regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt
+    set single [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+    set step [$single getWidth]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    for {set site $x} {$site < $x + $width} {incr site $step} {
+        set free 1
+        if {[dict exists $occupied $y]} {
+            foreach span [dict get $occupied $y] {
+                lassign $span low high
+                if {$site < $high && $site + $step > $low} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $single eco_filler_$added_fillers]
+        $inst setOrient $orient
+        $inst setLocation $site $y
+        $inst setPlacementStatus PLACED
+        incr added_fillers
+        incr gap_fillers
+    }
+}
+puts "eco_place: [llength $fillers] fillers, $restored back in place, [llength $displaced] displaced by new cells, $added_fillers one-site fillers added, $gap_fillers of them where removed gates stood"
 
 
 global_connect

@@ -199,3 +199,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 16 passes
      - 14,837 (placed)
      - `Release 1.1: the gain floor ECO, first layout runs <r11_gain_floor_eco.rst>`_
+   * - r12
+     - release 1.1 layout ECO placed for timing (clock-gate clones, data-only pulls, SLVT new gates sized for load), 925 cells added, 2,347 nets routed with every other net held; sign-off FAIL in routing, drc (270 corner-spacing markers between routed and held nets), lvs (one well without tap), clocks, electrical, record
+     - 95,030
+     - +12.7 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0 (global route of every net)
+     - 0 router violations after 2 attempts; 270 markers by sign-off's checker, 116 deck
+     - 14,839
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_

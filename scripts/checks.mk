@@ -50,7 +50,7 @@ clock_tree:
 
 # Verilator on the netlist written from CHECK_ODB, three threads
 scan_shift:
-	$(call run_check,scan_shift,python3 scripts/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/scan_shift)
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/scan_shift $(SCAN_SHIFT_ARGS))
 
 # Bad cases
 # Each plants a fault in a scratch copy and passes only when its check fails

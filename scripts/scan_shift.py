@@ -55,6 +55,9 @@ def main():
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--random-bits", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
+    # An ECO may leave the chains up to this share of the shortest apart,
+    # as its plan allows; otherwise they are at most one flop apart.
+    parser.add_argument("--balance-percent", type=float)
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -74,6 +77,8 @@ def main():
     for path in (netlist, chains_file):
         path.unlink(missing_ok=True)
     environment = dict(os.environ, ODB=arguments.odb, NETLIST=str(netlist), CHAINS=str(chains_file))
+    if arguments.balance_percent is not None:
+        environment["BALANCE_PERCENT"] = str(arguments.balance_percent)
     status = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(TRACE)],
                  work / "trace.log", environment)
     if status != 0 or not netlist.is_file() or not chains_file.is_file():

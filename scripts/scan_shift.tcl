@@ -182,7 +182,12 @@ foreach entry $whole { lappend lengths [lindex $entry 1] }
 if {[llength $whole] == $scan_chains} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
-    if {$longest - $shortest > 1} {
+    if {[info exists ::env(BALANCE_PERCENT)]} {
+        set spread [expr {int(floor($::env(BALANCE_PERCENT) / 100.0 * $shortest))}]
+        if {$longest - $shortest > $spread} {
+            lappend faults "chains of $shortest to $longest flops, more than $::env(BALANCE_PERCENT)% of the shortest apart"
+        }
+    } elseif {$longest - $shortest > 1} {
         lappend faults "chains of $shortest to $longest flops, more than one flop apart"
     }
 }

@@ -74,15 +74,15 @@ reason = "the patch removes the gates whose loads it takes over, and adds regist
 # ECO goals, from the patch that eco/netlist_patch.py writes and the stages
 # before sign-off: 45 flip-flops and 2 clock gates of the patch, 806 copied
 # gates, 60 inverters that feed released drivers, 2 clones of released clock
-# gates with 2 enable buffers, and 8 hold buffers on shift steps added
-# (925), 79 gates removed, and no released cell moved. The nets routed again
-# are the 2,347 that the route stage lays anew (the 1,287 that the placement
-# touches, 1,054 released nets with M1 or M2 wires over a new cell, and 6
-# that a first route's violations named) and the 79 nets removed with their
-# gates.
+# gates with 2 enable buffers, 5 buffers for new loads on released nets and
+# 8 hold buffers on shift steps added (930), 79 gates removed, and no
+# released cell moved. The nets routed again are the 2,356 that the route
+# stage lays anew (the 1,293 that the placement touches, 1,057 released nets
+# with M1 or M2 wires over a new cell, and 6 that a first route's violations
+# named) and the 79 nets removed with their gates.
 [[goal]]
 figure = "cells_added"
-max = 925
+max = 930
 
 [[goal]]
 figure = "cells_removed"
@@ -94,7 +94,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2426
+max = 2435
 
 # Hand-off views of release 1.1 from the ECO database
 [[rebuilt]]

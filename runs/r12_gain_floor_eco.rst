@@ -1,0 +1,285 @@
+Release 1.1: the gain floor ECO, placed for timing
+==================================================
+
+Runs r12 and r13 are the layout ECO of release 1.1 on run r10's final
+database, with the same patch as run r11 and a new placement stage. Run
+r11 had routed cleanly but missed setup at SS by 383 ps. Run r12 met setup
+and hold at both corners (+12.7 ps at SS, +9.6 ps of hold at FF, sign-off's
+figures), routed 2,347 nets to zero router violations with every other
+net's wires kept, and was the first ECO database to go through the
+sign-off command. It failed there in six groups. Run r13 repeats it with the
+fixes for four of them. The stages ran in steps at 8 threads.
+
+.. image:: r13_eco_cells.png
+   :width: 450
+
+The picture shows the ECO's cells (``eco/cells_picture.py`` on the placed
+DEF): flip-flops and clock gates in red, other cells in blue and drawn
+larger than they are, the SRAM row in grey. The GAIN_FLOOR register and its
+read-back sit beside the control port on the west edge, the frame-start
+copy in the sequencer's area, and the second copy between it and the four
+clamps, which sit beside the beat register and the output FIFO in the
+south-east.
+
+What was wrong in run r11
+-------------------------
+
+The worst path of run r11 ran from the second floor copy through a clamp
+to the output register, and three things made it slow.
+
+- The new flip-flops started at the core's centre and were moved eight
+  times to the mean of the pins on their nets. Clock, scan and copy nets
+  pulled as hard as the data, so the clamps ended some 50 um north-west of
+  the beat register that feeds them, and the second copy midway between
+  them and its clock gate in the sequencer.
+- The 15 flip-flops of the second copy hung on the tail-copy gate's own
+  net, which had no clone with room. The gate sat in the sequencer, so the
+  net crossed half the core with 200 ps of slew, and the copy launched
+  114 ps late.
+- Every new gate kept the Vt and drive that synthesis gave it, apart from
+  gates with more than five loads. The clamp is 9 to 13 gates deep, and the
+  path from the beat register to the FIFO had 393.8 ps of slack in release
+  1.0.
+
+Changes
+-------
+
+Each change was judged at placement, with placement estimates on every net
+at SS, before the next run. These are trial figures, not stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Worst setup, estimated
+   * - run r11's placement
+     - -282 ps
+   * - flip-flops pulled by data only, clamp cones settled in 60 passes, a
+       clone of the tail-copy gate beside the copy
+     - -177 ps
+   * - the clone's clock from a leaf as deep as its original's
+     - -142 ps
+   * - new gates sized for their load and taken to SLVT, the clone's enable
+       buffered at its driver
+     - +53 ps
+
+The placement stage (``eco/place.tcl``) now works as follows.
+
+- Clock, scan-enable and scan-data pins do not pull a new cell, nor does a
+  D input that another new flip-flop drives. Each copy of the floor
+  therefore lies by what it drives, and the clamps by the beat register.
+  Sixty passes let a cone of ten new gates settle between its released
+  ends.
+- New flip-flops whose gate has no leaf with room within 20 um get a clone
+  of the gate among them, as the clock tree stage makes clones. Its clock
+  comes from the nearest leaf at the depth of the original gate's leaf, and
+  its enable through a buffer beside the enable's driver, which keeps the
+  long wire off the released gates. Two clones were made, for the two
+  copies.
+- New gates are sized for their estimated load, one drive step for each
+  3 fF, and the combinational ones are SLVT. They add 0.9% to the SLVT
+  share, which is 891 of 95,030 cells.
+- The new flip-flops of one clock leaf form one run of a scan chain, so a
+  hold buffer is needed only at each end of a run. That cut the hold buffers
+  from 26 to 8.
+
+The timing stage (``eco/timing.tcl``) mends hold at SS as well as at FF. A
+hold miss at a flip-flop behind a new clock gate takes that gate one Vt
+faster, where its flip-flops have 30 ps of setup slack. In the slow
+session that swap left the session's own figures hundreds of ps off (-523 ps
+where a new session on the same cells read +12.1 ps on the same paths). The
+slow corner's figures are therefore read in a session of their own on the
+final database.
+
+.. code-block:: text
+
+   eco_place: 2 clock gates cloned beside their new flip-flops
+   eco_place: chains after 1986 1986 1987 1986 2001 2002 2001 1987, 8 hold buffers on shift steps between clock leaves
+   eco_place: 913 new gates sized for their loads
+   eco_place: 925 cells added, 1287 nets touched
+
+Routing
+-------
+
+The route stage is unchanged. The first attempt routed 2,341 nets (the
+1,287 touched, and 1,054 released nets with M1 or M2 wires over new cells)
+and ended with 23 violations after 16 passes (2,885, 728, 490, 53, 36, 27,
+25, ...). They lay at six places, one of them the spot on the west edge
+that also stopped run r11, and named six held nets. The second attempt
+routed those six from the start and reached zero violations.
+
+.. code-block:: text
+
+   eco_route: 2347 nets routed, 0 without wiring, 0 violations left
+   eco_route took 1521 s
+   held_wires: 94082 nets held, 2347 touched
+   nets_rerouted 2409
+
+``eco/held_wires.py`` found every one of the 94,082 held nets' wiring equal
+to release 1.0's. Of the routed nets, 17 came back exactly as released and
+79 were removed with their gates.
+
+Timing on the routed wires
+--------------------------
+
+Stage reports, one corner a session, on the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r10, sign-off)
+     - Run r11, timing stage
+     - Run r12, routed
+     - Run r12, after 11 Vt swaps
+   * - setup WNS at SS
+     - +20.6 ps
+     - -383.2 ps
+     - -5.4 ps
+     - +12.7 ps
+   * - hold WNS at SS
+     -
+     -
+     - -6.7 ps
+     - +28.0 ps
+   * - hold WNS at FF
+     - +10.0 ps
+     - -19.7 ps
+     - +6.3 ps
+     - +9.6 ps
+
+The slow session made 6 setup swaps and 2 hold swaps (the two new clock
+gates of the GAIN_FLOOR register, whose scan-in steps missed hold at SS by
+4.2 ps), and the fast session 3 hold swaps. The worst setup path is still
+from the second copy through a clamp to ``stream_out.m_axis_tdata[40]``.
+
+.. code-block:: text
+
+   eco_timing_slow: 567772 cells, 28130 um2 of cells, utilization 81.2%, WNS 12.7 ps, TNS 0 ps, hold WNS 28.0 ps
+   eco_timing_fast: 567772 cells, 28130 um2 of cells, utilization 81.2%, WNS 255.5 ps, TNS 0 ps, hold WNS 9.6 ps
+
+(The stage reports count filler cells; the design has 95,030 cells without
+them.)
+
+Sign-off of run r12
+-------------------
+
+``signoff run signoff/challis_tsvad_eco.toml`` (8 jobs, 44 minutes) on run
+r12's database, with the views of release 1.1 built from it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL challis_tsvad_eco (not signed off): 25 passed; failed: routing, drc, lvs, clocks, electrical, record; not applicable: antenna, levels, faults
+   figures: ... setup_slack_ns=0.012659 hold_slack_ns=0.009645 timed_endpoints=88394 ...
+
+Setup, hold, equivalence, the bench on the patched RTL and the netlist,
+mutants, coverage, crossings, the frozen table, the goals (925 cells added,
+79 removed, none moved, 2,400 nets routed again by sign-off's count), IR drop, power and the
+rebuilt views passed. The failures and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - What sign-off found
+     - Cause
+     - Fix
+   * - electrical
+     - fanout 61 and 40 (at most 32) on ``hold5994/Y`` and ``_080016_/Y``,
+       and slew up to 459 ps at SS (at most 320) on 62 pins of the first
+     - the patch hangs the 98 multiplexers after the clamps on both nets of
+       the released ``gru.out_last`` register, an x2 buffer and an x4
+       inverter, and the stage sizes only new drivers
+     - run r13: new loads on a released net of more than 24 loads go behind
+       new buffers, at most 20 to each (5 buffers)
+   * - clocks
+     - clock slew 75.6 ps at TT (at most 60) at the 8 flip-flops of one byte
+       of the GAIN_FLOOR register
+     - its new clock gate kept synthesis's ICGx1
+     - run r13: new clock gates are the tree's gate cell, ICGx5, as the
+       clock tree stage makes them
+   * - lvs
+     - one n-well reaches no tap, at (16.875, 98.55) um
+     - the sites of the 79 removed gates were left empty, and one gap cut
+       a row's well
+     - run r13: the sites of removed gates that no new cell takes get
+       one-site fillers of the gate's Vt (523)
+   * - routing, drc
+     - 270 corner-spacing markers of the router's own checker on M2 to M4,
+       and 116 of the deck (M2.S.6, M3.S.6, 20 nm corner to corner)
+     - every marker lies between a routed net and a held one. The router
+       reported zero violations, so it does not judge corner spacing
+       against the special wiring that holds the released nets
+     - open (below)
+   * - record
+     - no row for the ECO configuration in ``runs/signoff.csv``
+     - the configuration has not been run with ``--record``
+     - open
+   * - own check scan_shift
+     - "chains of 1986 to 2002 flops, more than one flop apart"
+     - the check held the ECO to release 1.0's bar of one flop, where the
+       plan allows the ECO's chains 1% apart
+     - ``scripts/scan_shift.py --balance-percent 1`` in ``make
+       eco-checks``: passes at 1% (16 flops apart, 19 allowed) and fails at
+       0.5% on the same database
+
+The other own checks passed on run r12's database: SLVT share (891 of
+95,030 cells, 0.94%), M7 tracks, the abstract's tracks, stall and
+broadcast (worst slack 109.0 ps, fanout at most 11), clock tree (core_clk
+insertion 306.7 to 363.9 ps, skew 57.2 ps) and the four-state reset run of
+the patched RTL. Run r10's database passes the router's checker with the
+same version of the sign-off command, so the corner-spacing markers come
+from the ECO's routing.
+
+Run r13
+-------
+
+Run r13 is run r12 with four fixes: the buffers for new loads on released
+nets, the tree's gate cell for new clock gates, fillers in the sites of
+removed gates, and the 1% balance in the own scan check. The placement and
+everything after it ran again.
+
+.. code-block:: text
+
+   eco_place: 2 clock gates cloned beside their new flip-flops
+   eco_place: 5 buffers for new loads on released nets
+   eco_place: chains after 1986 1986 1987 1986 2001 2002 2001 1987, 8 hold buffers on shift steps between clock leaves
+   eco_place: 475995 fillers, 472090 back in place, 3905 displaced by new cells, 1153 one-site fillers added, 523 of them where removed gates stood
+   eco_place: 930 cells added, 1293 nets touched
+
+The first route attempt (1,057 released nets over new cells with the
+1,293 touched) ended at 28 violations and named six held nets. The second,
+with those six, went 2,754, 601, 484, 46, 0 and took 20 minutes.
+
+.. code-block:: text
+
+   eco_route: 2356 nets routed, 0 without wiring, 0 violations left
+   held_wires: 94078 nets held, 2356 touched
+   nets_rerouted 2423
+
+Timing stage reports (one corner a session, the stage's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r13, routed
+     - Run r13, after 7 Vt swaps
+   * - setup WNS at SS
+     - -0.4 ps
+     - +16.8 ps
+   * - hold WNS at SS
+     - +28.0 ps
+     - +28.0 ps
+   * - hold WNS at FF
+     - +4.3 ps
+     - +7.5 ps
+
+The goals were set from these stages before sign-off: at most 930 cells
+added, 79 removed, none moved and 2,435 nets routed again (the 2,356 routed
+and the 79 removed).
+
+Sign-off of run r13
+-------------------
+
+To be filled in.
