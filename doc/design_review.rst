@@ -260,7 +260,7 @@ Release 1.1 review
 Release 1.1 adds the GAIN_FLOOR register as an ECO on release 1.0's routed
 layout. The change was reviewed in the same way, by one reviewer with the
 requirements, the plan and the released repository. The figures below are
-from the ECO's sign-off and own checks on run r12's database; release 1.1
+from the ECO's sign-off and own checks on run r13's database; release 1.1
 is not signed off yet (run record "Release 1.1: the gain floor ECO, placed
 for timing").
 
@@ -288,7 +288,7 @@ for timing").
      - bench run of the patched tree: GAIN_FLOOR written during frame N
        while frame N+1 waits in the input FIFO, and a random floor per
        frame in the sustained workload and the stall run. Passed in the
-       ECO sign-off's bench and gate-level runs (run r12), bit-exact
+       ECO sign-off's bench and gate-level runs (run r13), bit-exact
    * - E2
      - The ECO routed the touched nets with an incremental global route and
        a plain detailed route on the released database. This OpenROAD's
@@ -303,11 +303,11 @@ for timing").
        released shapes. Their wiring is then spliced into the patched DEF,
        and nets_rerouted is set to the touched nets.
      - ECO sign-off: frozen (placement, nets_rerouted goal) and timing at
-       SS and FF against the released margins. Run r12: frozen passed,
-       2,400 nets routed again against a goal of 2,426, every held net's
-       wiring equal to release 1.0's; setup +12.7 ps at SS and hold +9.6 ps
+       SS and FF against the released margins. Run r13: frozen passed,
+       2,414 nets routed again against a goal of 2,435, every held net's
+       wiring equal to release 1.0's; setup +16.8 ps at SS and hold +7.5 ps
        at FF against the released +20.6 and +10.0 ps. The held wires hide
-       one rule from the router: 270 corner-spacing markers between routed
+       one rule from the router: 292 corner-spacing markers between routed
        and held nets, which are open
    * - E3
      - A write of 0x8000 (1.0 in Q1.15) leaves FLOOR at 0, which is no floor
@@ -315,7 +315,7 @@ for timing").
      - minor
      - The specification says so and gives 0x7FFF as the highest floor.
      - bench register test of the patched tree: writes of 0x8000 and
-       0x7FFF. Passed (run r12)
+       0x7FFF. Passed (run r13)
    * - E4
      - With the clamp one register later, after the beat lanes, it takes
        four comparisons and four multiplexers and must leave out the
@@ -323,7 +323,7 @@ for timing").
      - minor
      - The estimate is raised to 150 to 300 cells, and the presence beat is
        excluded by name.
-     - cells_added goal of the ECO sign-off. Run r12 added 925 cells, 458
+     - cells_added goal of the ECO sign-off. Run r13 added 930 cells, 458
        of them the clamps and the floor register as synthesized, so the
        estimate of 150 to 300 is missed; the goal, set from the patch,
        passed
@@ -337,6 +337,6 @@ for timing").
        flip-flops in run r10), and the scan and hold cells count in the
        goals.
      - own scan shift check on the ECO database; cells_added and
-       nets_rerouted goals. Run r12: the new flip-flops of each clock leaf
+       nets_rerouted goals. Run r13: the new flip-flops of each clock leaf
        join one chain as a run, chains of 1,986 to 2,002 flip-flops (0.8%
        apart), 8 hold buffers, all eight chains shift as expected

@@ -462,7 +462,7 @@ the chip it is the same block with one more register:
   and the second copy to the output FIFO.
 
 The views of release 1.1 (``views/1.1``) are written by the release's view
-script from the ECO database of run r12 (``make eco-views``). Against
+script from the ECO database of run r13 (``make eco-views``). Against
 release 1.0's views:
 
 .. list-table::
@@ -474,10 +474,11 @@ release 1.0's views:
      - none in the macro's pins, obstructions or size; the supply pins are
        listed in the other order
    * - Liberty, SS and FF
-     - the same 272 pins and 411 arcs. 11 arcs differ, all on the control
-       port: the clock-to-output of ``s_axil_rdata[2]``, ``s_axil_rdata[5]``
-       and ``s_axil_rresp[1]`` is up to 6.8 ps later at SS (3.3 ps at FF),
-       and 8 setup or hold arcs of the control inputs move by under 0.5 ps
+     - the same 272 pins and 411 arcs. 15 arcs differ, all on the control
+       port. The clock-to-output of ``s_axil_rdata[2]`` is up to 6.8 ps
+       later at SS (3.3 ps at FF), that of ``s_axil_rdata[5]`` and
+       ``s_axil_rresp[1]`` up to 5.9 ps earlier, and the other arcs move by
+       at most 1.3 ps
    * - SDC
      - the same constraints; the reference pins of the port delays name
        other clock-tree sinks

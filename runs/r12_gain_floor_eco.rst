@@ -282,4 +282,61 @@ and the 79 removed).
 Sign-off of run r13
 -------------------
 
-To be filled in.
+``signoff run signoff/challis_tsvad_eco.toml --record`` (8 jobs, about 40
+minutes) on run r13's database, with the views of release 1.1 built from
+it and committed in ``views/1.1``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL challis_tsvad_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, levels, faults, record
+   figures: ... setup_slack_ns=0.016791 hold_slack_ns=0.007456 timed_endpoints=88394 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r10)
+     - Release 1.1 (run r13)
+   * - setup WNS at SS
+     - +20.6 ps
+     - +16.8 ps
+   * - hold WNS at FF
+     - +10.0 ps
+     - +7.5 ps
+   * - cells (placed, without fillers and taps)
+     - 94,184
+     - 95,035
+   * - cells added, removed, moved (goals 930, 79, 0)
+     -
+     - 930, 79, 0
+   * - nets routed again (goal 2,435)
+     -
+     - 2,414
+   * - IR drop, power
+     - 1.00%, 73.8 mW
+     - 1.00%, 74.0 mW
+   * - SLVT share
+     - 14 cells
+     - 894 cells, 0.94%
+   * - corner-spacing markers, router's checker and deck
+     - 0, 0
+     - 292, 120
+
+Electrical, clocks and lvs pass now, as do timing in both modes at SS,
+TT and FF, equivalence, the frozen table, the goals, the bench, gate-level
+simulation, mutants (30 of 30; 17 of 20 in control) and coverage. The
+record wrote the ECO's first row of figures to ``runs/signoff.csv``. Every
+own check passes on run r13's database: scan shift through all eight
+chains (1,986 to 2,002 flip-flops, at the plan's 1%), SLVT share, M7
+tracks, the abstract's tracks, stall and broadcast (worst slack 108.3 ps),
+clock tree (skew 56.9 ps, worst clock slew 82.4 ps) and the four-state
+reset run of the patched RTL.
+
+The two failures are one fault. All 292 markers of the router's checker
+lie between a net that the ECO routed and a released net held as special
+wiring in the route session, and the deck finds the same places (26 on
+M2, 94 on M3). The router reported zero violations, so in that session it
+does not judge corner spacing against special wiring. Both items stand in
+``signoff/pending``. The repair still to be made is a route of the places
+that the markers name with the nets there as regular wiring, and a new
+sign-off.

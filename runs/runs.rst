@@ -209,3 +209,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 2 attempts; 270 markers by sign-off's checker, 116 deck
      - 14,839
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r13
+     - run r12 with buffers for new loads on released nets, ICGx5 new clock gates and removed gates' sites filled: 930 cells added, 2,356 nets routed with every other net held; sign-off FAIL in routing and drc only (corner spacing between routed and held nets, pending), every own check passes
+     - 95,035
+     - +16.8 (sign-off)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 0 (global route of every net)
+     - 0 router violations after 2 attempts; 292 markers by sign-off's checker, 120 deck
+     - 14,840
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_

@@ -13,3 +13,17 @@ challis_tsvad,setup_slack_ns,0.020641
 challis_tsvad,synth_cells,82301
 challis_tsvad,timed_endpoints,88157
 challis_tsvad,wire_length_um,981148
+challis_tsvad_eco,bench_frame_cycles,1462
+challis_tsvad_eco,bench_frame_latency,1517
+challis_tsvad_eco,cell_area_um2,14840
+challis_tsvad_eco,core_area_um2,52051.1
+challis_tsvad_eco,die_area_um2,53062.2
+challis_tsvad_eco,excepted_endpoints,0
+challis_tsvad_eco,exceptions,1
+challis_tsvad_eco,hold_slack_ns,0.007456
+challis_tsvad_eco,period_ns,0.909
+challis_tsvad_eco,power_mw,74.0219
+challis_tsvad_eco,setup_slack_ns,0.016791
+challis_tsvad_eco,synth_cells,82860
+challis_tsvad_eco,timed_endpoints,88394
+challis_tsvad_eco,wire_length_um,998586
