@@ -334,8 +334,8 @@ reset run of the patched RTL.
 
 The two failures are one fault. All 292 markers of the router's checker
 lie between a net that the ECO routed and a released net held as special
-wiring in the route session, and the deck finds the same places (26 on
-M2, 94 on M3). The router reported zero violations, so in that session it
+wiring in the route session, and the deck finds the same kind in the 111
+of the die's 551 windows that it ran on (26 on M2, 94 on M3). The router reported zero violations, so in that session it
 does not judge corner spacing against special wiring. Both items stand in
 ``signoff/pending``. The repair still to be made is a route of the places
 that the markers name with the nets there as regular wiring, and a new
