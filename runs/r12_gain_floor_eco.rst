@@ -206,7 +206,8 @@ rebuilt views passed. The failures and their causes:
        one-site fillers of the gate's Vt (523)
    * - routing, drc
      - 270 corner-spacing markers of the router's own checker on M2 to M4,
-       and 116 of the deck (M2.S.6, M3.S.6, 20 nm corner to corner)
+       and 116 of the deck in the windows that it ran on (M2.S.6, M3.S.6,
+       20 nm corner to corner)
      - every marker lies between a routed net and a held one. The router
        reported zero violations, so it does not judge corner spacing
        against the special wiring that holds the released nets

@@ -206,7 +206,7 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0
      - +9.6 at FF (sign-off)
      - 0 (global route of every net)
-     - 0 router violations after 2 attempts; 270 markers by sign-off's checker, 116 deck
+     - 0 router violations after 2 attempts; 270 markers by sign-off's checker, 116 in the deck's sampled windows
      - 14,839
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
    * - r13
@@ -216,6 +216,6 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0
      - +7.5 at FF (sign-off)
      - 0 (global route of every net)
-     - 0 router violations after 2 attempts; 292 markers by sign-off's checker, 120 deck
+     - 0 router violations after 2 attempts; 292 markers by sign-off's checker, 120 in the deck's sampled windows
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
