@@ -74,31 +74,56 @@ $(ECO_FLOW)/place.odb: $(ECO)/patch.tcl eco/place.tcl $(SETTINGS)
 	$(call eco_stage,place)
 
 # routing of the touched nets alone, every other net held as special wiring
-$(ECO_FLOW)/spliced.def: $(ECO_FLOW)/place.odb eco/guides.tcl eco/route.tcl eco/splice_def.py eco/held_wires.py
+# Each attempt is spliced into the patched DEF. Where its router violations
+# name held nets, or the router's checker finds markers between its wires
+# and held ones on the spliced DEF (where every net is regular), the next
+# attempt starts from the spliced DEF and keeps every routed net and those
+# held nets as regular wiring.
+ECO_ROUTE_ATTEMPTS := 5
+$(ECO_FLOW)/spliced.def: $(ECO_FLOW)/place.odb eco/guides.tcl eco/route.tcl eco/markers.tcl eco/splice_def.py eco/held_wires.py
 	ODB=$(ECO_FLOW)/place.odb DEF=$(ECO_FLOW)/place.def $(OPENROAD) scripts/write_def.tcl > $(ECO_LOGS)/place_def.log 2>&1
 	$(call eco_stage,guides,ECO_DEF=$(ECO_FLOW)/place.def GUIDES=$(ECO_FLOW)/route.guides)
-	@rm -f $(ECO_FLOW)/route.extra.txt; touch $(ECO_FLOW)/route.extra.txt
-	@for attempt in 1 2 3; do \
-	    $(MAKE) --no-print-directory eco-route-once || exit 1; \
-	    [ -s $(ECO_FLOW)/route.named.txt ] || break; \
-	    sort -u $(ECO_FLOW)/route.named.txt $(ECO_FLOW)/route.extra.txt -o $(ECO_FLOW)/route.extra.txt; \
-	    echo "eco_route: attempt $$attempt left violations on held nets, which the next attempt routes too"; \
+	@rm -f $@.new $@.last $(ECO_FLOW)/route.keep.txt $(ECO_LOGS)/markers_*.log
+	@touch $(ECO_FLOW)/route.keep.txt
+	@input=$(ECO_FLOW)/place.def; \
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(MAKE) --no-print-directory eco-route-once ECO_ROUTE_INPUT=$$input || exit 1; \
+	    python3 eco/splice_def.py $(ECO_FLOW)/place.def $(ECO_FLOW)/route.def $(ECO_FLOW)/route.rerouted.txt $@.new \
+	        --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef || exit 1; \
+	    if [ -s $(ECO_FLOW)/route.named.txt ]; then \
+	        cp $(ECO_FLOW)/route.named.txt $(ECO_FLOW)/route.marked.txt; \
+	        echo "eco_route: attempt $$attempt left violations on held nets"; \
+	    else \
+	        SPLICED_DEF=$@.new REROUTED=$(ECO_FLOW)/route.rerouted.txt MARKER_REPORT=$(ECO_FLOW)/route.markers.rpt \
+	            MARKED=$(ECO_FLOW)/route.marked.txt $(OPENROAD) eco/markers.tcl > $(ECO_LOGS)/markers_$$attempt.log 2>&1 \
+	            || { tail -n 40 $(ECO_LOGS)/markers_$$attempt.log; exit 1; }; \
+	        grep "^eco_markers:" $(ECO_LOGS)/markers_$$attempt.log; \
+	        [ -s $(ECO_FLOW)/route.marked.txt ] || break; \
+	    fi; \
+	    if [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then \
+	        [ -s $(ECO_FLOW)/route.named.txt ] && { echo "eco_route: router violations are left after $$attempt attempts"; exit 1; }; \
+	        echo "eco_route: markers are left after $$attempt attempts, and the route is spliced with them"; \
+	        break; \
+	    fi; \
+	    sort -u $(ECO_FLOW)/route.rerouted.txt $(ECO_FLOW)/route.marked.txt -o $(ECO_FLOW)/route.keep.txt; \
+	    mv $@.new $@.last; input=$@.last; \
+	    echo "eco_route: the next attempt keeps the routed nets and the held nets named"; \
 	done
-	python3 eco/splice_def.py $(ECO_FLOW)/place.def $(ECO_FLOW)/route.def $(ECO_FLOW)/route.rerouted.txt $@.new \
-	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 	python3 eco/held_wires.py $(BUILD)/final.def $@.new $(ECO_FLOW)/route.rerouted.txt > $(ECO_FLOW)/held_wires.txt \
 	    || { grep -v '^  ' $(ECO_FLOW)/held_wires.txt; exit 1; }
 	@grep -v '^  ' $(ECO_FLOW)/held_wires.txt
 	mv $@.new $@
+	rm -f $@.last
 
 $(ECO_FLOW)/routed.odb: $(ECO_FLOW)/spliced.def eco/routed.tcl
 	$(call eco_stage,routed)
 
-# one detailed route, with the held nets that earlier attempts named
+# one detailed route, with the nets that earlier attempts keep
+ECO_ROUTE_INPUT ?= $(ECO_FLOW)/place.def
 .PHONY: eco-route-once
 eco-route-once:
-	$(call eco_stage,route,ECO_DEF=$(ECO_FLOW)/place.def TOUCHED=$(ECO_FLOW)/touched_nets.txt GUIDES=$(ECO_FLOW)/route.guides \
-	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt EXTRA=$(ECO_FLOW)/route.extra.txt ROUTED_DEF=$(ECO_FLOW)/route.def)
+	$(call eco_stage,route,ECO_DEF=$(ECO_ROUTE_INPUT) TOUCHED=$(ECO_FLOW)/touched_nets.txt GUIDES=$(ECO_FLOW)/route.guides \
+	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt KEEP=$(ECO_FLOW)/route.keep.txt ROUTED_DEF=$(ECO_FLOW)/route.def)
 
 # Vt swaps of new cells on the routed wires, the final database, and the
 # slow corner's figures on it

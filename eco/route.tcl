@@ -31,14 +31,26 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 if {![dict size $touched]} { error "$::env(TOUCHED) names no net" }
-if {[info exists ::env(EXTRA)] && [file exists $::env(EXTRA)]} {
-    set channel [open $::env(EXTRA)]
+
+# nets that keep their wires
+# After the first attempt the session starts from the last attempt's
+# spliced DEF, and every net that it routed keeps its wires, as do the held
+# nets that its violations or markers named, with their released wires.
+# They are all regular wiring, so the router judges every rule between them
+# and changes a wire only where a rule fails.
+set kept [dict create]
+if {[info exists ::env(KEEP)] && [file exists $::env(KEEP)]} {
+    set channel [open $::env(KEEP)]
     foreach line [split [read $channel] \n] {
         set name [string trim $line]
-        if {$name ne "" && [$block findNet $name] ne "NULL"} { dict set touched $name 1 }
+        if {$name eq ""} continue
+        if {[$block findNet $name] eq "NULL"} { error "kept net $name is not in $::env(ECO_DEF)" }
+        dict set kept $name 1
+        dict set touched $name 1
     }
     close $channel
 }
+puts "eco_route: [dict size $kept] nets keep their wires as regular wiring"
 
 # reserved M7 tracks
 # They are obstructions that the floorplan made over the die height, and
@@ -143,6 +155,7 @@ foreach net [$block getNets] {
         dict set touched [$net getName] 1
         lappend uncovered [$net getName]
     }
+    if {[dict exists $kept [$net getName]]} continue
     if {[dict exists $touched [$net getName]]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         $net destroySWires
@@ -208,6 +221,38 @@ if {[llength $unrouted]} {
 puts "eco_route: $held nets held as $boxes special shapes and $patches patches in [expr {[clock seconds] - $start}] s"
 puts "eco_route: [llength $uncovered] released nets over new cells routed again"
 
+# clock keep-out
+# A new wire on the track beside a clock wire adds its coupling to the
+# clock: in run r13 one ECO net along an M4 trunk added 2 fF to it and
+# made the launch clock of released paths 4 ps later. The tracks on both
+# sides of every held clock wire on M4 to M7 are obstructed in this session
+# only, and the obstructions are not spliced back.
+set keepout_layers {M4 M5 M6 M7}
+set keepouts 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $keepout_layers} continue
+            set pitch [$layer getPitch]
+            foreach side {-1 1} {
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set shift [list 0 [expr {$side * $pitch}]]
+                } else {
+                    set shift [list [expr {$side * $pitch}] 0]
+                }
+                lassign $shift dx dy
+                odb::dbObstruction_create $block $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+                incr keepouts
+            }
+        }
+    }
+}
+puts "eco_route: $keepouts keep-out strips beside held clock wires"
+
 
 
 # guides
@@ -218,9 +263,8 @@ read_guides $::env(GUIDES)
 
 # detailed routing
 # Held nets that the router's violations name are written out, and the
-# stage is run again with them routed too (EXTRA), because a second
-# detailed route in the same session keeps the first one's view of the held
-# wires.
+# next attempt keeps them as regular wiring, because a second detailed
+# route in the same session keeps the first one's view of the held wires.
 set eco_route_passes 16
 detailed_route -droute_end_iter $eco_route_passes -output_drc $report_base.drc.rpt -verbose 1
 set channel [open $report_base.drc.rpt]

@@ -3,8 +3,9 @@
 # Run with CORNER=slow for setup and hold, then with CORNER=fast for hold,
 # one corner a session as sign-off times them, and last with CORNER=slow and
 # FINAL=1 for the slow corner's figures on the final database. Only cells
-# that the ECO added may change, and only between versions of one cell that
-# share its footprint, so no wire moves.
+# that the ECO added and released cells with a pin on a touched net may
+# change, and only between versions of one cell that share its footprint,
+# so no wire moves. Released clock cells stay as they are.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -40,6 +41,26 @@ foreach inst [$block getInsts] {
         dict set new_cells $name 1
     }
 }
+set channel [open $eco_dir/touched_nets.txt]
+set touched_nets [lsearch -all -inline -not [split [read $channel] \n] ""]
+close $channel
+set released_cells 0
+foreach name $touched_nets {
+    set net [$block findNet [string trim $name]]
+    if {$net eq "NULL"} { error "touched net $name is not in the design" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $new_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set clock_cell 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell || [string match ICG* [[$inst getMaster] getName]]} continue
+        dict set new_cells [$inst getName] 1
+        incr released_cells
+    }
+}
+puts "eco_timing: [dict size $new_cells] cells may change Vt, $released_cells of them released cells on touched nets"
 set setup_slack [dict create]
 if {$corner eq "fast"} {
     set channel [open $eco_dir/timing_swaps.txt]
@@ -146,14 +167,19 @@ proc mend {kind target} {
     return $swaps
 }
 
+# The targets keep the released margins of +20 ps setup at SS and +10 ps
+# hold at FF, with 3 ps for the difference between this extraction and
+# sign-off's.
+set setup_target 23
+set hold_target 13
 set swaps 0
 if {$corner eq "slow"} {
-    incr swaps [mend max 20]
+    incr swaps [mend max $setup_target]
     sta::find_delays
     foreach name [dict keys $new_cells] {
         dict set setup_slack $name [live_setup_slack [$block findInst $name]]
     }
-    incr swaps [mend min 10]
+    incr swaps [mend min $hold_target]
     puts "eco_timing: $corner, $swaps swaps"
 
     # each new cell's master and its worst setup slack
@@ -164,7 +190,7 @@ if {$corner eq "slow"} {
     close $channel
     exit
 }
-incr swaps [mend min 10]
+incr swaps [mend min $hold_target]
 puts "eco_timing: $corner, $swaps swaps"
 report_stage eco_timing_$corner
 

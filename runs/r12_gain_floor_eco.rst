@@ -341,3 +341,94 @@ does not judge corner spacing against special wiring. Both items stand in
 ``signoff/pending``. The repair still to be made is a route of the places
 that the markers name with the nets there as regular wiring, and a new
 sign-off.
+
+Run r14
+-------
+
+Run r14 attacks both faults of run r13 and its two short margins (+16.8 ps
+setup at SS and +7.5 ps hold at FF, against release 1.0's +20 ps and
++10 ps). It starts from run r13's placement, which did not change. It was
+built with ``make -o build/flow/final.odb build/eco/flow/final.odb`` at
+8 threads; its sign-off has not been run.
+
+Two of run r13's worst paths had lost slack without a new cell on them.
+On ``softmax.read_even[1]`` to ``softmax.partial[2][20]`` the launch clock
+came 4.2 ps later than in release 1.0, because the M4 trunk
+``clknet_1_1_0_core_clk_root`` had gained 2.1 fF (4.4 to 6.5 fF), 1.9 fF
+of it from ``eco_net_58`` on the next track. The route session now
+obstructs the tracks on both sides of every held clock wire on M4 to M7
+(20,076 strips), in that session only. The worst path of run r13,
+``gru.beat[2].lane_data[3]`` through a clamp to
+``stream_out.m_axis_tdata[40]``, had only SLVT new cells left, and its
+first released cell, the inverter ``_077522_`` on a touched net, was RVT.
+On run r13's database, that inverter at LVT gave +24.0 ps and at SLVT
++28.6 ps. The timing stage now swaps released cells with a pin on a
+touched net as well (1,502 cells, released clock cells excluded), and
+aims at +23 ps of setup and +13 ps of hold.
+
+The router's checker (``drt::check_drc``) runs in ``eco/markers.tcl`` on
+each spliced attempt, with every net as regular wiring, over the area of
+the rerouted wires (about six minutes). Each held net that a marker pairs
+with a routed net is kept, with its released wires, as regular wiring in
+the next attempt. The first try of this on run r13's flow routed each
+attempt afresh, and the markers only fell from 286 to 151 in two
+attempts, while 212 of the 277 kept nets kept their released wires exactly.
+So an attempt after the first now starts from the last spliced DEF and
+keeps every routed net's wires too, and the router changes a wire only
+where a rule fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets kept as regular wiring
+     - Router violations
+     - Markers between routed and held wires
+   * - 1 (fresh)
+     - 0
+     - 25, naming 5 held nets
+     -
+   * - 2
+     - 2,355
+     - 0
+     - 290 (277 held nets)
+   * - 3
+     - 2,632
+     - 4, naming 1 held net
+     -
+   * - 4
+     - 2,633
+     - 0
+     - 17 (15 held nets)
+   * - 5
+     - 2,648
+     - 0
+     - 7 (7 held nets)
+
+An incremental attempt took 17 to 21 minutes, about as long as a fresh
+one. The stage allows five attempts, so run r14 was spliced with the 7
+markers left. ``eco/held_wires.py`` found the wiring of the other 93,786
+nets equal to release 1.0's:
+
+.. code-block:: text
+
+   nets_rerouted 2686
+   held_wires: 93786 nets held, 2648 touched
+
+Timing stage reports, one corner a session:
+
+.. code-block:: text
+
+   eco_timing_slow_before: ... WNS -1.1 ps, TNS -2 ps, hold WNS 28.0 ps
+   eco_timing_fast_before: ... WNS 254.1 ps, TNS 0 ps, hold WNS 4.4 ps
+   eco_timing_fast: ... WNS 254.1 ps, TNS 0 ps, hold WNS 10.0 ps
+   eco_timing_slow: ... WNS 21.1 ps, TNS 0 ps, hold WNS 28.0 ps
+
+The slow session made 10 swaps and the fast one 7; seven endpoints stay
+under +23 ps of setup with no cell left that the stage may swap.
+
+Not run on run r14: the sign-off command, the own checks, the GDS and the
+views. The goal on nets routed again (2,435) was set from run r13 and is
+below run r14's 2,686, so it must be set again from the plan before run
+r14 or its successor is signed off. The next step is more route attempts
+(the markers went 290, 17, 7), then sign-off.

@@ -219,3 +219,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 2 attempts; 292 markers by sign-off's checker, 120 in the deck's sampled windows
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r14
+     - run r13 with tracks beside held clock wires kept free, incremental route attempts that keep every routed net and the held nets named by violations or by the router's checker as regular wiring, and Vt swaps also of released cells on touched nets; stage reports only, sign-off not run
+     - 95,035
+     - +21.1 (stage)
+     - 0
+     - +10.0 at FF (stage)
+     - 0 (global route of every net)
+     - 0 router violations after 5 attempts; 7 corner-spacing markers of the router's checker left (290, 17, 7 over the attempts)
+     - 14,840
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
