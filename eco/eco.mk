@@ -74,40 +74,37 @@ $(ECO_FLOW)/place.odb: $(ECO)/patch.tcl eco/place.tcl $(SETTINGS)
 	$(call eco_stage,place)
 
 # routing of the touched nets alone, every other net held as special wiring
-# Each attempt is spliced into the patched DEF. Where its router violations
-# name held nets, or the router's checker finds markers between its wires
-# and held ones on the spliced DEF (where every net is regular), the next
-# attempt starts from the spliced DEF and keeps every routed net and those
-# held nets as regular wiring.
-ECO_ROUTE_ATTEMPTS := 5
+# The first attempt routes the touched nets from their pins and is spliced
+# into the patched DEF. The router's checker then runs on the spliced DEF,
+# where every net is regular, over the ECO's wires. Where it finds markers
+# on nets of the ECO, or the route left violations, the next attempt starts
+# from the spliced DEF and keeps every net of the ECO and every net that
+# they name as regular wiring.
+ECO_ROUTE_ATTEMPTS := 8
 $(ECO_FLOW)/spliced.def: $(ECO_FLOW)/place.odb eco/guides.tcl eco/route.tcl eco/markers.tcl eco/splice_def.py eco/held_wires.py
 	ODB=$(ECO_FLOW)/place.odb DEF=$(ECO_FLOW)/place.def $(OPENROAD) scripts/write_def.tcl > $(ECO_LOGS)/place_def.log 2>&1
 	$(call eco_stage,guides,ECO_DEF=$(ECO_FLOW)/place.def GUIDES=$(ECO_FLOW)/route.guides)
-	@rm -f $@.new $@.last $(ECO_FLOW)/route.keep.txt $(ECO_LOGS)/markers_*.log
-	@touch $(ECO_FLOW)/route.keep.txt
-	@input=$(ECO_FLOW)/place.def; \
+	@rm -f $@.new $@.last $(ECO_FLOW)/route.keep.txt $(ECO_LOGS)/markers_*.log $(ECO_LOGS)/route_*.log
+	@input=$(ECO_FLOW)/place.def; nets=""; \
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	    $(MAKE) --no-print-directory eco-route-once ECO_ROUTE_INPUT=$$input || exit 1; \
+	    $(MAKE) --no-print-directory eco-route-once ECO_ROUTE_INPUT=$$input ECO_ROUTE_KEEP="$$nets" || exit 1; \
+	    cp $(ECO_LOGS)/route.log $(ECO_LOGS)/route_$$attempt.log; \
 	    python3 eco/splice_def.py $(ECO_FLOW)/place.def $(ECO_FLOW)/route.def $(ECO_FLOW)/route.rerouted.txt $@.new \
 	        --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef || exit 1; \
-	    if [ -s $(ECO_FLOW)/route.named.txt ]; then \
-	        cp $(ECO_FLOW)/route.named.txt $(ECO_FLOW)/route.marked.txt; \
-	        echo "eco_route: attempt $$attempt left violations on held nets"; \
-	    else \
-	        SPLICED_DEF=$@.new REROUTED=$(ECO_FLOW)/route.rerouted.txt MARKER_REPORT=$(ECO_FLOW)/route.markers.rpt \
-	            MARKED=$(ECO_FLOW)/route.marked.txt $(OPENROAD) eco/markers.tcl > $(ECO_LOGS)/markers_$$attempt.log 2>&1 \
-	            || { tail -n 40 $(ECO_LOGS)/markers_$$attempt.log; exit 1; }; \
-	        grep "^eco_markers:" $(ECO_LOGS)/markers_$$attempt.log; \
-	        [ -s $(ECO_FLOW)/route.marked.txt ] || break; \
-	    fi; \
+	    SPLICED_DEF=$@.new REROUTED=$(ECO_FLOW)/route.rerouted.txt NAMED=$(ECO_FLOW)/route.named.txt \
+	        MARKER_REPORT=$(ECO_FLOW)/route.markers.rpt MARKED=$(ECO_FLOW)/route.marked.txt \
+	        $(OPENROAD) eco/markers.tcl > $(ECO_LOGS)/markers_$$attempt.log 2>&1 \
+	        || { tail -n 40 $(ECO_LOGS)/markers_$$attempt.log; exit 1; }; \
+	    grep "^eco_markers:" $(ECO_LOGS)/markers_$$attempt.log; \
+	    [ -s $(ECO_FLOW)/route.marked.txt ] || break; \
 	    if [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then \
 	        [ -s $(ECO_FLOW)/route.named.txt ] && { echo "eco_route: router violations are left after $$attempt attempts"; exit 1; }; \
 	        echo "eco_route: markers are left after $$attempt attempts, and the route is spliced with them"; \
 	        break; \
 	    fi; \
 	    sort -u $(ECO_FLOW)/route.rerouted.txt $(ECO_FLOW)/route.marked.txt -o $(ECO_FLOW)/route.keep.txt; \
-	    mv $@.new $@.last; input=$@.last; \
-	    echo "eco_route: the next attempt keeps the routed nets and the held nets named"; \
+	    mv $@.new $@.last; input=$@.last; nets=$(ECO_FLOW)/route.keep.txt; \
+	    echo "eco_route: the next attempt keeps the routed nets and the nets named"; \
 	done
 	python3 eco/held_wires.py $(BUILD)/final.def $@.new $(ECO_FLOW)/route.rerouted.txt > $(ECO_FLOW)/held_wires.txt \
 	    || { grep -v '^  ' $(ECO_FLOW)/held_wires.txt; exit 1; }
@@ -120,10 +117,11 @@ $(ECO_FLOW)/routed.odb: $(ECO_FLOW)/spliced.def eco/routed.tcl
 
 # one detailed route, with the nets that earlier attempts keep
 ECO_ROUTE_INPUT ?= $(ECO_FLOW)/place.def
+ECO_ROUTE_KEEP ?=
 .PHONY: eco-route-once
 eco-route-once:
 	$(call eco_stage,route,ECO_DEF=$(ECO_ROUTE_INPUT) TOUCHED=$(ECO_FLOW)/touched_nets.txt GUIDES=$(ECO_FLOW)/route.guides \
-	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt KEEP=$(ECO_FLOW)/route.keep.txt ROUTED_DEF=$(ECO_FLOW)/route.def)
+	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt $(if $(ECO_ROUTE_KEEP),KEEP=$(ECO_ROUTE_KEEP)) ROUTED_DEF=$(ECO_FLOW)/route.def)
 
 # Vt swaps of new cells on the routed wires, the final database, and the
 # slow corner's figures on it

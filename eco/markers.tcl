@@ -1,11 +1,13 @@
-# Gain floor ECO: router markers between rerouted and held wires
+# Gain floor ECO: router markers on the nets of the ECO
 #
 # The scratch route sees the held nets as special wiring, and its checker
 # does not judge corner spacing from a special wire's corner. The spliced
-# DEF is read here with every net as regular wiring, the router's checker
-# runs over the area of the rerouted wires, and each held net that a marker
-# pairs with a rerouted net is written out. The next attempt of the route
-# keeps those nets as regular wires, so that the router sees both sides.
+# DEF is read here with every net as regular wiring, and the router's
+# checker runs over the area of the nets that the attempt routed. A marker
+# counts when it pairs two nets and one of them is routed by the ECO. The
+# nets of each marker and the nets that the route's own violations name
+# are written out, and the next attempt keeps them as regular wiring with
+# every net of the ECO, so that the router sees both sides of each marker.
 
 source flow/common.tcl
 set_thread_count 8
@@ -15,27 +17,38 @@ read_lef $sram_lef
 read_lef $eco_lef
 read_def $::env(SPLICED_DEF)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report $::env(MARKER_REPORT)
 
-set rerouted [dict create]
-set channel [open $::env(REROUTED)]
-foreach line [split [read $channel] \n] {
-    set name [string trim $line]
-    if {$name ne ""} { dict set rerouted $name 1 }
+proc read_names {path} {
+    set names [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        set name [string trim $line]
+        if {$name ne ""} { dict set names $name 1 }
+    }
+    close $channel
+    return $names
 }
-close $channel
 
-# area of the rerouted wires
+set rerouted [read_names $::env(REROUTED)]
+set named [read_names $::env(NAMED)]
+
+# areas of the ECO's wires
+# Each net's box, widened by 2 um, is merged with the boxes that it
+# overlaps, so that markers far from any new wire are not searched for.
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set x1 1e12
-set y1 1e12
-set x2 -1e12
-set y2 -1e12
+set margin [expr {2 * $dbu}]
+set boxes {}
 dict for {name flag} $rerouted {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "rerouted net $name has no wiring in $::env(SPLICED_DEF)" }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "routed net $name has no wiring in $::env(SPLICED_DEF)" }
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
     $iterator begin [$net getWire]
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
@@ -46,34 +59,96 @@ dict for {name flag} $rerouted {
             set y2 [expr {max($y2, [$shape yMax])}]
         }
     }
+    lappend boxes [list [expr {int($x1) - $margin}] [expr {int($y1) - $margin}] [expr {int($x2) + $margin}] [expr {int($y2) + $margin}]]
 }
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set area [list [expr {int($x1) - $margin}] [expr {int($y1) - $margin}] [expr {int($x2) + $margin}] [expr {int($y2) + $margin}]]
-puts "eco_markers: [dict size $rerouted] rerouted nets within $area"
 
-drt::check_drc -box $area -output_file $report
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
 
-# held nets that a marker pairs with a rerouted net
-set channel [open $report]
-set text [read $channel]
+set merged 1
+while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+        set index 0
+        set joined 0
+        foreach other $result {
+            if {[overlap $box $other]} {
+                lassign $box x1 y1 x2 y2
+                lassign $other ox1 oy1 ox2 oy2
+                lset result $index [list [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}] [expr {max($x2, $ox2)}] [expr {max($y2, $oy2)}]]
+                set joined 1
+                set merged 1
+                break
+            }
+            incr index
+        }
+        if {!$joined} { lappend result $box }
+    }
+    set boxes $result
+}
+puts "eco_markers: [dict size $rerouted] routed nets in [llength $boxes] areas"
+
+# the checker, one area at a time
+set text ""
+set index 0
+foreach box $boxes {
+    drt::check_drc -box $box -output_file $report.$index
+    set channel [open $report.$index]
+    append text [read $channel]
+    close $channel
+    file delete $report.$index
+    incr index
+}
+set channel [open $report w]
+puts -nonewline $channel $text
 close $channel
-set held [dict create]
+
+# markers that pair a net of the ECO with another net
+# The checker works in tiles of 7 global cells and reports false markers
+# where a tile's edge cuts a wire. On run r14, every one of the 98
+# two-net markers between released wires lay within 0.011 um of a tile
+# edge, and the other markers on ECO wires 0.024 um or more.
+# A marker within 0.015 um of a tile edge is left out.
+set gcell [$block getGCellGrid]
+set tile_x [expr {7 * [lindex [$gcell getGridX] 1]}]
+set tile_y [expr {7 * [lindex [$gcell getGridY] 1]}]
+set edge_reach [expr {round(0.015 * $dbu)}]
+
+proc on_tile_edge {low high tile} {
+    global edge_reach
+    expr {floor(($high + $edge_reach) / double($tile)) * $tile >= $low - $edge_reach}
+}
+
+set marked [dict create]
+set edge_markers 0
+dict for {name flag} $named { dict set marked $name 1 }
 set markers 0
 set kinds [dict create]
-foreach {- kind sources} [regexp -all -inline -line {^violation type:\s*(.*?)\s*\n\s*srcs:(.*)$} $text] {
+foreach {- kind sources x1 y1 x2 y2 layer_name} [regexp -all -inline -line \
+        {^violation type:\s*(.*?)\s*\n\s*srcs:(.*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)$} $text] {
     set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]]
-    set ours [lmap name $names { expr {[dict exists $rerouted $name] ? $name : [continue]} }]
-    set others [lmap name $names { expr {[dict exists $rerouted $name] ? [continue] : $name} }]
-    if {![llength $ours] || ![llength $others]} continue
+    if {[llength $names] < 2} continue
+    if {![llength [lmap name $names { expr {[dict exists $rerouted $name] ? $name : [continue]} }]]} continue
+    set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    if {[on_tile_edge [lindex $box 0] [lindex $box 2] $tile_x] || [on_tile_edge [lindex $box 1] [lindex $box 3] $tile_y]} {
+        incr edge_markers
+        continue
+    }
     incr markers
     dict incr kinds $kind
-    foreach name $others {
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set held $name 1
+        dict set marked $name 1
     }
 }
 set channel [open $::env(MARKED) w]
-foreach name [lsort [dict keys $held]] { puts $channel $name }
+foreach name [lsort [dict keys $marked]] { puts $channel $name }
 close $channel
-puts "eco_markers: $markers markers between rerouted and held wires ([join [lmap {kind count} $kinds { list $kind $count }] {, }]), [dict size $held] held nets"
+puts "eco_markers: $edge_markers markers on tile edges left out"
+puts "eco_markers: $markers markers on nets of the ECO ([join [lmap {kind count} $kinds { list $kind $count }] {, }]), [dict size $named] nets named by the route's violations"
+puts "eco_markers: the next attempt keeps [dict size $marked] named nets as regular wiring with the nets of the ECO"

@@ -34,12 +34,12 @@ if {![dict size $touched]} { error "$::env(TOUCHED) names no net" }
 
 # nets that keep their wires
 # After the first attempt the session starts from the last attempt's
-# spliced DEF, and every net that it routed keeps its wires, as do the held
-# nets that its violations or markers named, with their released wires.
-# They are all regular wiring, so the router judges every rule between them
-# and changes a wire only where a rule fails.
+# spliced DEF, and every net that it routed keeps its wires, as do the
+# held nets that its violations or markers named, with their released
+# wires. They are all regular wiring, so the router judges every rule
+# between them and changes a wire only where a rule fails.
 set kept [dict create]
-if {[info exists ::env(KEEP)] && [file exists $::env(KEEP)]} {
+if {[info exists ::env(KEEP)]} {
     set channel [open $::env(KEEP)]
     foreach line [split [read $channel] \n] {
         set name [string trim $line]
@@ -226,9 +226,55 @@ puts "eco_route: [llength $uncovered] released nets over new cells routed again"
 # clock: in run r13 one ECO net along an M4 trunk added 2 fF to it and
 # made the launch clock of released paths 4 ps later. The tracks on both
 # sides of every held clock wire on M4 to M7 are obstructed in this session
-# only, and the obstructions are not spliced back.
+# only, and the obstructions are not spliced back. A strip that a kept
+# wire already crosses is left out, or the router would have to move that
+# wire off it.
 set keepout_layers {M4 M5 M6 M7}
+set kept_grid [dict create]
+dict for {name flag} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lassign $box x1 y1 x2 y2
+            foreach layer $layers {
+                if {$layer ni $keepout_layers} continue
+                for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
+                    for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
+                        dict lappend kept_grid $layer,$gx,$gy $box
+                    }
+                }
+            }
+        }
+    }
+}
+
+proc crosses_kept {layer x1 y1 x2 y2} {
+    global grid kept_grid
+    for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
+        for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
+            if {![dict exists $kept_grid $layer,$gx,$gy]} continue
+            foreach box [dict get $kept_grid $layer,$gx,$gy] {
+                lassign $box bx1 by1 bx2 by2
+                if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
 set keepouts 0
+set crossed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![$net isSpecial] || [dict exists $touched [$net getName]]} continue
     foreach swire [$net getSWires] {
@@ -244,26 +290,84 @@ foreach net [$block getNets] {
                     set shift [list [expr {$side * $pitch}] 0]
                 }
                 lassign $shift dx dy
-                odb::dbObstruction_create $block $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+                set strip [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                if {[crosses_kept [$layer getName] {*}$strip]} {
+                    incr crossed
+                    continue
+                }
+                odb::dbObstruction_create $block $layer {*}$strip
                 incr keepouts
             }
         }
     }
 }
-puts "eco_route: $keepouts keep-out strips beside held clock wires"
-
-
+puts "eco_route: $keepouts keep-out strips beside held clock wires, $crossed left out where kept wires cross them"
 
 # guides
 # The guides come from a global route of every net in a session of its own
 # (eco/guides.tcl), since the global router counts no special wiring.
+# A kept net's guides also hold the global cells that its wires cross. A
+# released net's global route need not follow its detailed wires, and on
+# those guides alone the router would lay it anew.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-read_guides $::env(GUIDES)
+set guides $::env(GUIDES)
+if {[dict size $kept]} {
+    set gcell [$block getGCellGrid]
+    set step_x [lindex [$gcell getGridX] 1]
+    set step_y [lindex [$gcell getGridY] 1]
+    set wire_cells [dict create]
+    dict for {name flag} $kept {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} { error "kept net $name has no wiring in $::env(ECO_DEF)" }
+        set cells [dict create]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                set x1 [expr {[$shape xMin] / $step_x * $step_x}]
+                set y1 [expr {[$shape yMin] / $step_y * $step_y}]
+                set x2 [expr {min(([$shape xMax] + $step_x - 1) / $step_x * $step_x, [$die xMax])}]
+                set y2 [expr {min(([$shape yMax] + $step_y - 1) / $step_y * $step_y, [$die yMax])}]
+                if {$x2 <= $x1} { set x2 [expr {min($x1 + $step_x, [$die xMax])}] }
+                if {$y2 <= $y1} { set y2 [expr {min($y1 + $step_y, [$die yMax])}] }
+                foreach layer $layers { dict set cells "$x1 $y1 $x2 $y2 $layer" 1 }
+            }
+        }
+        dict set wire_cells $name [dict keys $cells]
+    }
+    set guides $report_base.kept.guides
+    set source [open $::env(GUIDES)]
+    set target [open $guides w]
+    set name ""
+    while {[gets $source line] >= 0} {
+        if {$name eq ""} {
+            set name [string trim $line]
+        } elseif {[string trim $line] eq ")"} {
+            if {[dict exists $wire_cells $name]} {
+                foreach cell [dict get $wire_cells $name] { puts $target $cell }
+                dict unset wire_cells $name
+            }
+            set name ""
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    if {[dict size $wire_cells]} { error "[dict size $wire_cells] kept nets have no global guides" }
+    puts "eco_route: the guides of [dict size $kept] kept nets hold the cells of their wires"
+}
+read_guides $guides
 
 # detailed routing
-# Held nets that the router's violations name are written out, and the
-# next attempt keeps them as regular wiring, because a second detailed
+# The nets that the router's violations name are written out, and the next
+# attempt routes them again as regular wiring, because a second detailed
 # route in the same session keeps the first one's view of the held wires.
 set eco_route_passes 16
 detailed_route -droute_end_iter $eco_route_passes -output_drc $report_base.drc.rpt -verbose 1
@@ -274,14 +378,14 @@ set named [dict create]
 foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
         set net [$block findNet $name]
-        if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set named $name 1
     }
 }
 set channel [open $report_base.named.txt w]
 foreach name [lsort [dict keys $named]] { puts $channel $name }
 close $channel
-puts "eco_route: [dict size $named] held nets named by the violations"
+puts "eco_route: [dict size $named] nets named by the violations"
 
 # every net that this route lays anew
 set channel [open $report_base.rerouted.txt w]
