@@ -79,15 +79,24 @@ $(ECO_FLOW)/place.odb: $(ECO)/patch.tcl eco/place.tcl $(SETTINGS)
 # where every net is regular, over the ECO's wires. Where it finds markers
 # on nets of the ECO, or the route left violations, the next attempt starts
 # from the spliced DEF and keeps every net of the ECO and every net that
-# they name as regular wiring.
+# they name as regular wiring. An attempt that stops on a pin without an
+# access point (DRT-1231) runs again with that pin's net laid afresh.
 ECO_ROUTE_ATTEMPTS := 8
-$(ECO_FLOW)/spliced.def: $(ECO_FLOW)/place.odb eco/guides.tcl eco/route.tcl eco/markers.tcl eco/splice_def.py eco/held_wires.py
+$(ECO_FLOW)/spliced.def: $(ECO_FLOW)/place.odb eco/guides.tcl eco/route.tcl eco/markers.tcl eco/splice_def.py eco/held_wires.py \
+    eco/pin_net.py
 	ODB=$(ECO_FLOW)/place.odb DEF=$(ECO_FLOW)/place.def $(OPENROAD) scripts/write_def.tcl > $(ECO_LOGS)/place_def.log 2>&1
 	$(call eco_stage,guides,ECO_DEF=$(ECO_FLOW)/place.def GUIDES=$(ECO_FLOW)/route.guides)
-	@rm -f $@.new $@.last $(ECO_FLOW)/route.keep.txt $(ECO_LOGS)/markers_*.log $(ECO_LOGS)/route_*.log
+	@rm -f $@.new $@.last $(ECO_FLOW)/route.keep.txt $(ECO_FLOW)/route.fresh.txt $(ECO_LOGS)/markers_*.log $(ECO_LOGS)/route_*.log
 	@input=$(ECO_FLOW)/place.def; nets=""; \
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	    $(MAKE) --no-print-directory eco-route-once ECO_ROUTE_INPUT=$$input ECO_ROUTE_KEEP="$$nets" || exit 1; \
+	    for retry in 1 2 3 4; do \
+	        $(MAKE) --no-print-directory eco-route-once ECO_ROUTE_INPUT=$$input ECO_ROUTE_KEEP="$$nets" && break; \
+	        pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/route.log | head -n 1); \
+	        [ -n "$$pin" ] && [ $$retry -lt 4 ] || exit 1; \
+	        python3 eco/pin_net.py $$input "$$pin" >> $(ECO_FLOW)/route.fresh.txt || exit 1; \
+	        echo "eco_route: no access point on $$pin, whose net is laid afresh"; \
+	    done; \
+	    rm -f $(ECO_FLOW)/route.fresh.txt; \
 	    cp $(ECO_LOGS)/route.log $(ECO_LOGS)/route_$$attempt.log; \
 	    python3 eco/splice_def.py $(ECO_FLOW)/place.def $(ECO_FLOW)/route.def $(ECO_FLOW)/route.rerouted.txt $@.new \
 	        --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef || exit 1; \
@@ -121,7 +130,8 @@ ECO_ROUTE_KEEP ?=
 .PHONY: eco-route-once
 eco-route-once:
 	$(call eco_stage,route,ECO_DEF=$(ECO_ROUTE_INPUT) TOUCHED=$(ECO_FLOW)/touched_nets.txt GUIDES=$(ECO_FLOW)/route.guides \
-	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt $(if $(ECO_ROUTE_KEEP),KEEP=$(ECO_ROUTE_KEEP)) ROUTED_DEF=$(ECO_FLOW)/route.def)
+	    NEW_CELLS=$(ECO_FLOW)/new_cells.txt $(if $(ECO_ROUTE_KEEP),KEEP=$(ECO_ROUTE_KEEP)) FRESH=$(ECO_FLOW)/route.fresh.txt \
+	    ROUTED_DEF=$(ECO_FLOW)/route.def)
 
 # Vt swaps of new cells on the routed wires, the final database, and the
 # slow corner's figures on it

@@ -50,6 +50,21 @@ if {[info exists ::env(KEEP)]} {
     }
     close $channel
 }
+
+# nets laid afresh
+# The router can stop with DRT-1231 where a kept wire covers every access
+# point of a pin. The stage then routes that pin's net again from its pins.
+if {[info exists ::env(FRESH)] && [file exists $::env(FRESH)]} {
+    set channel [open $::env(FRESH)]
+    foreach line [split [read $channel] \n] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {[$block findNet $name] eq "NULL"} { error "net $name to lay afresh is not in $::env(ECO_DEF)" }
+        dict unset kept $name
+        dict set touched $name 1
+    }
+    close $channel
+}
 puts "eco_route: [dict size $kept] nets keep their wires as regular wiring"
 
 # reserved M7 tracks
