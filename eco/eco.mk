@@ -147,11 +147,14 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/stream_gds.py
 	@tail -n 1 $(ECO_LOGS)/gds.log
 
 # Hand-off views of release 1.1, with the release's view script run in the
-# patched tree on the ECO database
+# patched tree on the ECO database. The tree's make must not build its own
+# database (-o), and so would take older views as current: they are
+# removed first.
 ECO_VIEWS := $(ECO_TREE)/build/views
 eco-views: $(ECO_FLOW)/final.gds
 	mkdir -p $(ECO_TREE)/build/flow
 	cp $(ECO_FLOW)/final.odb $(ECO_TREE)/build/flow/final.odb
+	rm -rf $(ECO_VIEWS)
 	cd $(ECO_TREE) && $(MAKE) --no-print-directory -o build/flow/final.odb -o build/flow/final.gds \
 	    build/views/challis_tsvad_ss.lib build/views/challis_tsvad_ff.lib \
 	    build/views/challis_tsvad_func.sdc build/views/challis_tsvad_shift.sdc
