@@ -260,9 +260,9 @@ Release 1.1 review
 Release 1.1 adds the GAIN_FLOOR register as an ECO on release 1.0's routed
 layout. The change was reviewed in the same way, by one reviewer with the
 requirements, the plan and the released repository. The figures below are
-from the ECO's sign-off and own checks on run r13's database; release 1.1
-is not signed off yet (run record "Release 1.1: the gain floor ECO, placed
-for timing").
+from the ECO's sign-off and own checks on run r13's database, and for E2
+on run r15's; release 1.1 is not signed off yet (run record "Release 1.1:
+the gain floor ECO, placed for timing").
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +303,13 @@ for timing").
        released shapes. Their wiring is then spliced into the patched DEF,
        and nets_rerouted is set to the touched nets.
      - ECO sign-off: frozen (placement, nets_rerouted goal) and timing at
-       SS and FF against the released margins. Run r13: frozen passed,
-       2,414 nets routed again against a goal of 2,435, every held net's
-       wiring equal to release 1.0's; setup +16.8 ps at SS and hold +7.5 ps
-       at FF against the released +20.6 and +10.0 ps. The held wires hide
-       one rule from the router: 292 corner-spacing markers between routed
-       and held nets, which are open
+       SS and FF against the released margins. Run r15: frozen passed,
+       the goal of 2,719 nets routed again passed, every held net's wiring
+       equal to release 1.0's; setup +21.1 ps at SS and hold +9.975 ps at
+       FF against the released +20.6 and +10.033 ps. The held wires hide
+       one rule from the router, so the route runs again with the nets
+       that markers name kept as regular wiring; 5 corner-spacing markers
+       between routed and held nets are left, which are open
    * - E3
      - A write of 0x8000 (1.0 in Q1.15) leaves FLOOR at 0, which is no floor
        at all.

@@ -432,3 +432,151 @@ views. The goal on nets routed again (2,435) was set from run r13 and is
 below run r14's 2,686, so it must be set again from the plan before run
 r14 or its successor is signed off. The next step is more route attempts
 (the markers went 290, 17, 7), then sign-off.
+
+Run r15
+-------
+
+Run r15 is run r14's route loop with the router checker's false markers
+left out and the kept nets held nearer their wires. It starts from the
+same placement and was built with ``make -o build/flow/final.odb
+build/eco/flow/final.odb`` at 8 threads.
+
+Run r14's last spliced DEF was checked again before the run. The checker
+works in tiles of seven global cells (3.99 um), and every one of the 98
+two-net markers between two released wires, which release 1.0 also has
+and which its sign-off passed, lay within 0.011 um of a tile edge. So did
+12 of the 19 two-net markers on ECO wires. The other 7 are the corner
+markers against held nets that run r14 counted, and lie 0.024 um or more
+from an edge. ``eco/markers.tcl`` now leaves out markers within 0.015 um
+of a tile edge and counts every other marker that pairs an ECO net with
+any net, so a marker between two ECO nets now counts too. Two more
+changes went into the route session. A kept net's guides also hold the
+global cells that its wires cross, because a released net's global route
+need not follow its detailed wires. A keep-out strip beside a clock wire
+is left out where a kept wire already crosses it.
+
+A cheaper kind of attempt was tried on run r14's DEF first. It held the
+ECO's earlier wires too and rerouted only the 684 nets of the markers and
+those within 0.5 um of them. It took 30 minutes, about as long as a full
+attempt. It had 565 violations after its first pass and left 13, and it
+changed the wiring of 135 released nets. It was not kept.
+
+Two things stopped run r15 on the way, and each was mended in the flow.
+The kept-net guides were first written over the global guides file, so
+attempt 2 found no guides. The file was written again by the guides
+stage, and the loop went on from attempt 2 by the same commands. Attempt
+3 then stopped ten minutes in with ``DRT-1231`` (the SE pin of
+``gru.chains[2].entry[466]`` had no access point), on a scan-enable net
+kept from attempt 2. An attempt that stops so now runs again with that
+pin's net laid afresh, and attempt 3 was run again that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets kept as regular wiring
+     - Router violations
+     - Markers on ECO nets (tile edges left out)
+     - Time
+   * - 1 (fresh)
+     - 0
+     - 25
+     - 290 (281 corner spacing)
+     - 28 min
+   * - 2
+     - 2,623
+     - 4
+     - 17 (13 corner spacing)
+     - 19 min
+   * - 3
+     - 2,636, one net laid afresh
+     - 0
+     - 4 (corner spacing)
+     - 19 min
+   * - 4
+     - 2,639
+     - 0
+     - 1 (corner spacing)
+     - 17 min
+   * - 5
+     - 2,640
+     - 0
+     - 0
+     - 12 min
+
+The route stage took about two hours over five attempts. Its wires on
+every other net are release 1.0's:
+
+.. code-block:: text
+
+   nets_rerouted 2690
+   nets removed with their gates: 79
+   touched nets routed as released: 29
+   held_wires: 93794 nets held, 2640 touched
+
+The timing stage then made 10 swaps at SS and 7 at FF, as in run r14:
+
+.. code-block:: text
+
+   eco_timing_slow_before: ... WNS -1.1 ps, TNS -2 ps, hold WNS 28.0 ps
+   eco_timing_fast_before: ... WNS 254.1 ps, TNS 0 ps, hold WNS 4.2 ps
+   eco_timing_fast: ... WNS 254.1 ps, TNS 0 ps, hold WNS 10.0 ps
+   eco_timing_slow: ... WNS 21.1 ps, TNS 0 ps, hold WNS 28.0 ps
+
+Sign-off of run r15 (``signoff run signoff/challis_tsvad_eco.toml -j 8``,
+with the goal on nets routed again set to 2,719 from the route stage's
+2,640 nets and the 79 removed ones before the run) passed lock, rebuilt,
+size, structure, design, bench, equiv, placement, grid, frozen,
+crossings, coverage, macros, parasitics, electrical, slack, corners, lvs,
+exceptions, constrained, clocks, sdc, power, gatesim and ir. Routing
+failed on 5 corner-spacing markers:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 2 ... _007093_ and _009076_ at 230.928 27.945 um,
+        _020038_ and _020153_ at 214.445 43.875 um
+   fail rules/Corner_Spacing/M3: 3 ... _004501_ and _005542_ at 42.939 87.780 um,
+        _005503_ and net5445 at 27.927 86.430 um, _005643_ and eco_net_782 at 60.903 91.770 um
+
+Each pairs a net of the ECO with a held net, and each lies within 0.015 um
+of a tile edge of the route stage's checker (27.93, 43.89, 87.78 and
+91.77 um are multiples of 3.99 um), so ``eco/markers.tcl`` left all five
+out as false. The sign-off command runs the same checker with the false
+tile-edge markers removed and keeps these, so the rule in the stage is
+wrong: markers on the ECO's nets at tile edges must count as well.
+
+The sign-off's worst slack, both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +21.1 ps
+     - +28.0 ps
+   * - TT
+     - +178.6 ps
+     - +19.3 ps
+   * - FF
+     - +250.6 ps
+     - +9.975 ps
+
+Hold at FF is 0.025 ps short of release 1.0's +10 ps. Its worst path,
+``lane_array.groups[2].lanes[6].lane.query_high[4]`` to the same register
+of lane 5, is a released path with no touched cell, which had +10.033 ps
+in release 1.0 (run r9's sign-off); it lost 0.06 ps to the new wires
+around it.
+
+Own checks on run r15's database: scan shift (8 chains of 1,986 to 2,002
+flip-flops, each shifting 3,032 bits through), four-state reset, SLVT
+share (893 of 95,035 cells, 0.94%), M7 tracks, LEF tracks, stall and
+broadcast, and clock tree (insertion 304.1 to 361.4 ps, skew 57.4 ps,
+worst clock slew 82.4 ps) all pass. The views of release 1.1 were built
+from run r15: the LEF, Liberty and UPF equal run r13's, and the SDC of
+both modes name other clock-tree sinks as reference pins.
+
+Not run on run r15: a clean ``make signoff`` of both releases, and the
+``--release`` pass. The next step is to count the markers on tile edges
+in the route stage and route again.

@@ -229,3 +229,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations after 5 attempts; 7 corner-spacing markers of the router's checker left (290, 17, 7 over the attempts)
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r15
+     - run r14 with the checker's tile-edge markers left out, markers between any two nets counted where one is the ECO's, kept nets guided along their wires: 2,640 nets routed in five attempts with every other net held; sign-off FAIL in routing only (5 corner-spacing markers on the checker's tile edges, pending), every own check passes
+     - 95,035
+     - +21.1 (sign-off)
+     - 0
+     - +9.975 at FF (sign-off)
+     - 0 (global route of every net)
+     - 0 router violations; markers of the stage's check 290, 17, 4, 1, 0; 5 corner-spacing markers by sign-off's checker
+     - 14,840
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
