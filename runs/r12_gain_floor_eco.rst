@@ -528,8 +528,8 @@ with the goal on nets routed again set to 2,719 from the route stage's
 2,640 nets and the 79 removed ones before the run) passed lock, rebuilt,
 size, structure, design, bench, equiv, placement, grid, frozen,
 crossings, coverage, macros, parasitics, electrical, slack, corners, lvs,
-exceptions, constrained, clocks, sdc, power, gatesim and ir. Routing
-failed on 5 corner-spacing markers:
+exceptions, constrained, clocks, sdc, power, gatesim, ir and mutants.
+Routing was open on 5 corner-spacing markers:
 
 .. code-block:: text
 
@@ -543,7 +543,11 @@ of a tile edge of the route stage's checker (27.93, 43.89, 87.78 and
 91.77 um are multiples of 3.99 um), so ``eco/markers.tcl`` left all five
 out as false. The sign-off command runs the same checker with the false
 tile-edge markers removed and keeps these, so the rule in the stage is
-wrong: markers on the ECO's nets at tile edges must count as well.
+wrong: markers on the ECO's nets at tile edges must count as well. The
+deck (drc) found 3 of them, at 230.93 27.95 (M2.S.6), 27.93 86.43 and
+60.90 91.77 um (M3.S.6), in the 111 of 551 windows that it ran on. The
+verdict was SIGNOFF OPEN (28 groups passed, routing and drc open on the
+pending list).
 
 The sign-off's worst slack, both modes:
 

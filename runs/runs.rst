@@ -230,7 +230,7 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
    * - r15
-     - run r14 with the checker's tile-edge markers left out, markers between any two nets counted where one is the ECO's, kept nets guided along their wires: 2,640 nets routed in five attempts with every other net held; sign-off FAIL in routing only (5 corner-spacing markers on the checker's tile edges, pending), every own check passes
+     - run r14 with the checker's tile-edge markers left out, markers between any two nets counted where one is the ECO's, kept nets guided along their wires: 2,640 nets routed in five attempts with every other net held; SIGNOFF OPEN: routing (5 corner-spacing markers on the checker's tile edges) and drc (3 of them) pending, every own check passes
      - 95,035
      - +21.1 (sign-off)
      - 0

@@ -20,10 +20,10 @@ challis_tsvad_eco,core_area_um2,52051.1
 challis_tsvad_eco,die_area_um2,53062.2
 challis_tsvad_eco,excepted_endpoints,0
 challis_tsvad_eco,exceptions,1
-challis_tsvad_eco,hold_slack_ns,0.007456
+challis_tsvad_eco,hold_slack_ns,0.009975
 challis_tsvad_eco,period_ns,0.909
-challis_tsvad_eco,power_mw,74.0219
-challis_tsvad_eco,setup_slack_ns,0.016791
+challis_tsvad_eco,power_mw,74.013
+challis_tsvad_eco,setup_slack_ns,0.021069
 challis_tsvad_eco,synth_cells,82860
 challis_tsvad_eco,timed_endpoints,88394
-challis_tsvad_eco,wire_length_um,998586
+challis_tsvad_eco,wire_length_um,998602
