@@ -92,49 +92,76 @@ while {$merged} {
 }
 puts "eco_markers: [dict size $rerouted] routed nets in [llength $boxes] areas"
 
-# the checker, one area at a time
-set text ""
-set index 0
-foreach box $boxes {
-    drt::check_drc -box $box -output_file $report.$index
-    set channel [open $report.$index]
-    append text [read $channel]
-    close $channel
-    file delete $report.$index
-    incr index
-}
-set channel [open $report w]
-puts -nonewline $channel $text
-close $channel
-
-# markers that pair a net of the ECO with another net
+# the checker, one area at a time, on two global grids
 # The checker works in tiles of 7 global cells and reports false markers
 # where a tile's edge cuts a wire. On run r14, every one of the 98
-# two-net markers between released wires lay within 0.011 um of a tile
-# edge, and the other markers on ECO wires 0.024 um or more.
-# A marker within 0.015 um of a tile edge is left out.
+# two-net markers between released wires lay within 0.015 um of a tile
+# edge. But real markers lie on tile edges too: sign-off found 5 on run
+# r15 that the check had left out there. So the check runs on the DEF's
+# grid of 0.57 um cells and again on one of 0.6 um cells, and a marker of
+# the first check counts where it lies 0.015 um or more from a tile edge,
+# or where the second check finds it too. On run r15 this gave sign-off's
+# 5 markers; the second check alone also found 7 markers that sign-off
+# did not, which are not counted.
 set gcell [$block getGCellGrid]
-set tile_x [expr {7 * [lindex [$gcell getGridX] 1]}]
-set tile_y [expr {7 * [lindex [$gcell getGridY] 1]}]
+set die [$block getDieArea]
 set edge_reach [expr {round(0.015 * $dbu)}]
+set steps [list [list [lindex [$gcell getGridX] 1] [lindex [$gcell getGridY] 1]] \
+    [list [expr {round(0.6 * $dbu)}] [expr {round(0.6 * $dbu)}]]]
 
 proc on_tile_edge {low high tile} {
     global edge_reach
     expr {floor(($high + $edge_reach) / double($tile)) * $tile >= $low - $edge_reach}
 }
 
+set pattern {^violation type:\s*(.*?)\s*\n\s*srcs:(.*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)$}
+set found [dict create]
+set text ""
+set pass 0
+foreach step $steps {
+    incr pass
+    lassign $step step_x step_y
+    $gcell resetGrid
+    $gcell addGridPatternX 0 [expr {[$die dx] / $step_x}] $step_x
+    $gcell addGridPatternY 0 [expr {[$die dy] / $step_y}] $step_y
+    set tile_x [expr {7 * $step_x}]
+    set tile_y [expr {7 * $step_y}]
+    set index 0
+    foreach box $boxes {
+        drt::check_drc -box $box -output_file $report.$index
+        set channel [open $report.$index]
+        set part [read $channel]
+        close $channel
+        file delete $report.$index
+        append text $part
+        incr index
+        foreach {- kind sources x1 y1 x2 y2 layer_name} [regexp -all -inline -line $pattern $part] {
+            set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]]
+            lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }] bx1 by1 bx2 by2
+            set key [list $kind $names $bx1 $by1 $bx2 $by2 $layer_name]
+            if {$pass == 1} {
+                dict set found $key [expr {![on_tile_edge $bx1 $bx2 $tile_x] && ![on_tile_edge $by1 $by2 $tile_y]}]
+            } elseif {[dict exists $found $key]} {
+                dict set found $key 1
+            }
+        }
+    }
+}
+set channel [open $report w]
+puts -nonewline $channel $text
+close $channel
+
+# markers that pair a net of the ECO with another net
 set marked [dict create]
 set edge_markers 0
 dict for {name flag} $named { dict set marked $name 1 }
 set markers 0
 set kinds [dict create]
-foreach {- kind sources x1 y1 x2 y2 layer_name} [regexp -all -inline -line \
-        {^violation type:\s*(.*?)\s*\n\s*srcs:(.*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)$} $text] {
-    set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]]
+dict for {key away} $found {
+    lassign $key kind names
     if {[llength $names] < 2} continue
     if {![llength [lmap name $names { expr {[dict exists $rerouted $name] ? $name : [continue]} }]]} continue
-    set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-    if {[on_tile_edge [lindex $box 0] [lindex $box 2] $tile_x] || [on_tile_edge [lindex $box 1] [lindex $box 3] $tile_y]} {
+    if {!$away} {
         incr edge_markers
         continue
     }

@@ -581,6 +581,15 @@ worst clock slew 82.4 ps) all pass. The views of release 1.1 were built
 from run r15: the LEF, Liberty and UPF equal run r13's, and the SDC of
 both modes name other clock-tree sinks as reference pins.
 
-Not run on run r15: a clean ``make signoff`` of both releases, and the
-``--release`` pass. The next step is to count the markers on tile edges
-in the route stage and route again.
+After the sign-off, ``eco/markers.tcl`` was changed to run the checker a
+second time on a grid of 0.6 um global cells, whose tile edges lie
+elsewhere, and to count a marker on a tile edge of the first check where
+the second check finds it too. On run r15's spliced DEF it then found
+exactly sign-off's five markers. The second check alone also reported 7
+markers that sign-off did not (3 end-of-line keep-outs and 4 corner
+spacings, about 0.2 um from its own tile edges), which are not counted.
+The route has not been run again with this check.
+
+Not run on run r15: a route with the corrected check, a clean ``make
+signoff`` of both releases, and the ``--release`` pass. Hold at FF is
+0.025 ps short of the +10 ps target on a released path.
