@@ -3,9 +3,10 @@
 # Run with CORNER=slow for setup and hold, then with CORNER=fast for hold,
 # one corner a session as sign-off times them, and last with CORNER=slow and
 # FINAL=1 for the slow corner's figures on the final database. Only cells
-# that the ECO added and released cells with a pin on a touched net may
-# change, and only between versions of one cell that share its footprint,
-# so no wire moves. Released clock cells stay as they are.
+# that the ECO added, released cells with a pin on a touched net, and the
+# launch flip-flops of released paths that the change pulls under the hold
+# margin may change, and only between versions of one cell that share its
+# footprint, so no wire moves. Released clock cells stay as they are.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -167,11 +168,50 @@ proc mend {kind target} {
     return $swaps
 }
 
+# Released paths that the change pulls under the released hold margin
+# have no new cell to swap: the new wires beside theirs add capacitance
+# to the clock and data nets. Run r15's worst (query_high[4] of lane 6 to
+# lane 5 in group 2) fell from +10.033 to +9.975 ps that way. Their launch
+# flip-flop goes one Vt slower, where the slow session read 30 ps of setup
+# slack at its output.
+proc mend_launch {target flop_setup} {
+    global corner
+    set swaps 0
+    for {set round 0} {$round < 5} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $target -group_path_count 10000 -endpoint_path_count 1]
+        set starts {}
+        foreach path_end $ends {
+            set pin [get_property $path_end startpoint]
+            if {[$pin is_top_level_port]} continue
+            lappend starts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+        set chosen [dict create]
+        foreach inst $starts {
+            set name [$inst getName]
+            if {![dict exists $flop_setup $name] || [dict get $flop_setup $name] < 30 || [dict exists $chosen $name]} continue
+            set twin [slower [[$inst getMaster] getName]]
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+            dict set chosen $name $twin
+        }
+        dict for {name twin} $chosen {
+            replace_cell $name $twin
+            puts "eco_timing: launch flip-flop $name to $twin"
+        }
+        incr swaps [dict size $chosen]
+        puts "eco_timing: $corner launch round $round, [llength $ends] endpoints under $target ps, [dict size $chosen] swaps"
+        if {![dict size $chosen]} break
+    }
+    return $swaps
+}
+
 # The targets keep the released margins of +20 ps setup at SS and +10 ps
 # hold at FF, with 3 ps for the difference between this extraction and
-# sign-off's.
+# sign-off's. A released path is mended only under 10.5 ps, because
+# release 1.0's hold repair left many at 10 to 13 ps, and this stage read
+# run r15's worst within 0.01 ps of sign-off.
 set setup_target 23
 set hold_target 13
+set release_hold_target 10.5
 set swaps 0
 if {$corner eq "slow"} {
     incr swaps [mend max $setup_target]
@@ -182,6 +222,15 @@ if {$corner eq "slow"} {
     incr swaps [mend min $hold_target]
     puts "eco_timing: $corner, $swaps swaps"
 
+    # each released flip-flop's worst setup slack
+    set channel [open $eco_dir/flop_setup.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $new_cells $name] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        puts $channel [list $name [live_setup_slack $inst]]
+    }
+    close $channel
+
     # each new cell's master and its worst setup slack
     set channel [open $eco_dir/timing_swaps.txt w]
     foreach name [lsort [dict keys $new_cells]] {
@@ -191,6 +240,11 @@ if {$corner eq "slow"} {
     exit
 }
 incr swaps [mend min $hold_target]
+set flop_setup [dict create]
+set channel [open $eco_dir/flop_setup.txt]
+while {[gets $channel line] >= 0} { dict set flop_setup {*}$line }
+close $channel
+incr swaps [mend_launch $release_hold_target $flop_setup]
 puts "eco_timing: $corner, $swaps swaps"
 report_stage eco_timing_$corner
 

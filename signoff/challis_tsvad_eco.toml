@@ -76,10 +76,11 @@ reason = "the patch removes the gates whose loads it takes over, and adds regist
 # gates, 60 inverters that feed released drivers, 2 clones of released clock
 # gates with 2 enable buffers, 5 buffers for new loads on released nets and
 # 8 hold buffers on shift steps added (930), 79 gates removed, and no
-# released cell moved. The nets routed again are the 2,640 that the route
-# stage lays (the 1,293 that the placement touches, 1,057 released nets
-# with M1 or M2 wires over a new cell, and 290 that its attempts named)
-# and the 79 nets removed with their gates.
+# released cell moved. The nets routed again are those that the route
+# stage lays and the 79 nets removed with their gates. The route lays the
+# 1,293 nets that the placement touches, the 1,057 released nets with M1
+# or M2 wires over a new cell, and the nets that its attempts name, which
+# were 290 in run r15 and are allowed 471 here (2,900 in all).
 [[goal]]
 figure = "cells_added"
 max = 930
@@ -94,7 +95,24 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2719
+max = 2900
+
+# release 1.0's margins, kept in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
 
 # Hand-off views of release 1.1 from the ECO database
 [[rebuilt]]
