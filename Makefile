@@ -193,7 +193,7 @@ ci: model-check function ci-place early eco-bench
 # The whole sign-off from a clean checkout: every stage to GDS, the views,
 # the sign-off command and the project's own checks, for release 1.0 and
 # for the ECO of release 1.1 on its final database. Every verdict counts.
-# With -j2 the ECO is built while release 1.0 is signed off.
+# With -j2 the patched tree is synthesized while release 1.0 is built.
 .PHONY: release-signoff
 signoff: release-signoff eco-signoff
 

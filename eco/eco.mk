@@ -73,6 +73,13 @@ $(ECO)/patch.tcl: $(ECO_FLOW)/synth.v $(BUILD)/final.odb eco/netlist_patch.py ec
 $(ECO_FLOW)/place.odb: $(ECO)/patch.tcl eco/place.tcl $(SETTINGS)
 	$(call eco_stage,place)
 
+# Under make signoff, the ECO's layout waits for release 1.0's sign-off and
+# own checks. Beside them, the route's marker check (39 GB) or a route
+# attempt (22 GB) would not fit in 48 GB.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(ECO_FLOW)/place.odb: | release-signoff
+endif
+
 # routing of the touched nets alone, every other net held as special wiring
 # The first attempt routes the touched nets from their pins and is spliced
 # into the patched DEF. The router's checker then runs on the spliced DEF,
