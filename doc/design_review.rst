@@ -261,8 +261,9 @@ Release 1.1 adds the GAIN_FLOOR register as an ECO on release 1.0's routed
 layout. The change was reviewed in the same way, by one reviewer with the
 requirements, the plan and the released repository. The figures below are
 from the ECO's sign-off and own checks on run r13's database, and for E2
-on run r15's; release 1.1 is not signed off yet (run record "Release 1.1:
-the gain floor ECO, placed for timing").
+on run r16's, which gave SIGNOFF PASS but was built in steps and not yet
+repeated by a clean run (run record "Release 1.1: the gain floor ECO,
+placed for timing").
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +304,13 @@ the gain floor ECO, placed for timing").
        released shapes. Their wiring is then spliced into the patched DEF,
        and nets_rerouted is set to the touched nets.
      - ECO sign-off: frozen (placement, nets_rerouted goal) and timing at
-       SS and FF against the released margins. Run r15: frozen passed,
-       the goal of 2,719 nets routed again passed, every held net's wiring
-       equal to release 1.0's; setup +21.1 ps at SS and hold +9.975 ps at
-       FF against the released +20.6 and +10.033 ps. The held wires hide
-       one rule from the router, so the route runs again with the nets
-       that markers name kept as regular wiring; 5 corner-spacing markers
-       between routed and held nets are left, which are open
+       SS and FF against the released margins. Run r16: frozen passed,
+       2,685 nets routed again against a goal of at most 2,900, every held
+       net's wiring equal to release 1.0's; setup +21.1 ps at SS and hold
+       +10.6 ps at FF against the released +20.6 and +10.033 ps. The held
+       wires hide corner spacing from the router, so the route runs again
+       with the nets that markers name kept as regular wiring; routing and
+       drc found no marker after five attempts
    * - E3
      - A write of 0x8000 (1.0 in Q1.15) leaves FLOOR at 0, which is no floor
        at all.

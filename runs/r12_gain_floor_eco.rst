@@ -593,3 +593,138 @@ The route has not been run again with this check.
 Not run on run r15: a route with the corrected check, a clean ``make
 signoff`` of both releases, and the ``--release`` pass. Hold at FF is
 0.025 ps short of the +10 ps target on a released path.
+
+Run r16
+-------
+
+Run r16 is run r15 with two changes to the flow, built from the same
+placement with ``make -o build/flow/final.odb build/eco/flow/final.odb`` at
+8 threads (scripts of commit af2e3a3).
+
+The route stage counts markers on the tile edges of its checker where the
+second check on a 0.6 um grid finds them too (commit cab890e), so the five
+markers that sign-off found on run r15 are now seen by the stage.
+
+The timing stage mends the hold shortfall of run r15. That path is a
+released one, ``lane_array.groups[2].lanes[6].lane.query_high[4]`` to the
+same register of lane 5, with no touched cell on it. It lost 0.06 ps to the
+parasitics of the new wires near it, and no swap of a touched cell can give
+it back. The fast session now reads every endpoint under 10.5 ps of hold
+and takes its launch flip-flop one Vt slower (L to R, the same footprint),
+where the slow session's setup slack at that flip-flop's output is at least
+30 ps. The slow session writes those slacks to
+``build/eco/flow/flop_setup.txt``. On run r15's routed database this gave
+hold +10.622 ps at FF and setup +21.069 ps at SS in sign-off's timing group
+(``--only timing``), against +9.975 and +21.1 ps. The ECO's configuration
+got goals on the released margins (setup at least +20 ps at SS, hold at
+least +10 ps at FF, both modes), and its goal on nets routed again became
+2,900, which allows for the up to 471 held nets that markers can name
+besides the 2,350 new and touched nets and the 79 removed ones (run r15
+routed 290 more than the first attempt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Router violations
+     - Markers on ECO nets (both grids)
+     - Route time
+   * - 1 (fresh)
+     - 2,350
+     - 25
+     - 295 (286 corner spacing, 6 end-of-line keep-out, 2 metal spacing,
+       1 end-of-line spacing)
+     - 22.4 min
+   * - 2
+     - 2,628
+     - 4
+     - 18 (14 corner spacing)
+     - 14.9 min
+   * - 3
+     - 2,643, one net laid afresh after ``DRT-1231``
+     - 0
+     - 4 (corner spacing)
+     - 15.3 min
+   * - 4
+     - 2,645
+     - 0
+     - 1 (corner spacing)
+     - 14.5 min
+   * - 5
+     - 2,646
+     - 0
+     - 0
+     - 10.2 min
+
+Each marker check took about 7 minutes more and peaked at 39 GB, so the
+route stage took about two hours. Attempt 3 stopped on the SE pin of
+``gru.chains[2].entry[466]`` as in run r15, and ran again without a hand
+step. ``eco/held_wires.py`` then read:
+
+.. code-block:: text
+
+   nets_rerouted 2693
+   nets removed with their gates: 79
+   touched nets routed as released: 32
+   held_wires: 93788 nets held, 2646 touched
+
+The timing stage made 10 swaps at SS, and 7 swaps and 4 launch flip-flops
+at FF:
+
+.. code-block:: text
+
+   eco_timing_slow_before: ... WNS -1.1 ps, TNS -2 ps, hold WNS 28.0 ps
+   eco_timing_fast_before: ... WNS 254.1 ps, TNS 0 ps, hold WNS 4.2 ps
+   eco_timing: launch flip-flop lane_array.groups\[2\].lanes\[6\].lane.query_high\[4\]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+   eco_timing: launch flip-flop lane_array.groups\[2\].lanes\[6\].lane.query_high\[5\]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+   eco_timing: launch flip-flop softmax.store\[33\].value_inverted\[12\]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+   eco_timing: launch flip-flop lane_array.groups\[3\].lanes\[4\].lane.query_high\[6\]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+   eco_timing_fast: ... WNS 254.1 ps, TNS 0 ps, hold WNS 10.6 ps
+   eco_timing_slow: ... WNS 21.1 ps, TNS 0 ps, hold WNS 28.0 ps
+
+The views built from run r16 (``make eco-views``) are byte for byte those
+of run r15 in ``views/1.1``.
+
+Sign-off of run r16 (``signoff run signoff/challis_tsvad_eco.toml -j 6
+--record``, configuration of commit 26596bc with an empty pending list)
+gave SIGNOFF PASS, with 30 checks passed and antenna, levels, faults and
+record not applicable. Routing and drc found no marker, and the goals
+read 930 cells added, 79 removed, 0 moved and 2,685 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r10)
+     - Run r15
+     - Run r16
+   * - setup at SS
+     - +20.6 ps
+     - +21.1 ps
+     - +21.1 ps
+   * - hold at FF
+     - +10.0 ps (+10.033 ps)
+     - +9.975 ps
+     - +10.6 ps (+10.622 ps)
+   * - router and deck markers
+     - none
+     - 5 and 3
+     - none
+   * - IR drop
+     - 1.00%
+     - pass
+     - 1.00%
+   * - power on the workload at TT
+     - 73.84 mW
+     - 74.01 mW
+     - 74.01 mW
+
+Own checks on run r16's database all pass: scan shift (8 chains of 1,986
+to 2,002 flip-flops, 3,032 bits through each), four-state reset, SLVT share
+(893 of 95,035 cells, 0.94%), M7 tracks, LEF tracks, stall and broadcast
+(worst slack 107.3 ps, largest fanout 11), and clock tree (insertion
+304.1 to 361.4 ps, skew 57.4 ps, worst clock slew 82.4 ps).
+
+Not run on run r16: a clean ``make signoff`` of both releases, and the
+``--release`` pass, which need the five hours of one clean run.

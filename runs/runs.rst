@@ -239,3 +239,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations; markers of the stage's check 290, 17, 4, 1, 0; 5 corner-spacing markers by sign-off's checker
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r16
+     - run r15 with the route's markers checked on two global grids and the launch flip-flops of released paths under 10.5 ps of hold at FF taken one Vt slower where setup allows: 2,646 nets routed in five attempts with every other net held; SIGNOFF PASS, every own check passes (built in steps, not a clean run)
+     - 95,035
+     - +21.1 (sign-off)
+     - 0
+     - +10.6 at FF (sign-off)
+     - 0 (global route of every net)
+     - 0 router violations; markers of the stage's check 295, 18, 4, 1, 0; none by sign-off or the deck
+     - 14,840
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_

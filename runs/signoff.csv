@@ -20,7 +20,7 @@ challis_tsvad_eco,core_area_um2,52051.1
 challis_tsvad_eco,die_area_um2,53062.2
 challis_tsvad_eco,excepted_endpoints,0
 challis_tsvad_eco,exceptions,1
-challis_tsvad_eco,hold_slack_ns,0.009975
+challis_tsvad_eco,hold_slack_ns,0.010622
 challis_tsvad_eco,period_ns,0.909
 challis_tsvad_eco,power_mw,74.013
 challis_tsvad_eco,setup_slack_ns,0.021069
