@@ -261,9 +261,8 @@ Release 1.1 adds the GAIN_FLOOR register as an ECO on release 1.0's routed
 layout. The change was reviewed in the same way, by one reviewer with the
 requirements, the plan and the released repository. The figures below are
 from the ECO's sign-off and own checks on run r13's database, and for E2
-on run r16's, which gave SIGNOFF PASS but was built in steps and not yet
-repeated by a clean run (run record "Release 1.1: the gain floor ECO,
-placed for timing").
+on run r17's, the clean ``make signoff`` that signed release 1.1 off
+(run record "Release 1.1: the gain floor ECO, placed for timing").
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +303,7 @@ placed for timing").
        released shapes. Their wiring is then spliced into the patched DEF,
        and nets_rerouted is set to the touched nets.
      - ECO sign-off: frozen (placement, nets_rerouted goal) and timing at
-       SS and FF against the released margins. Run r16: frozen passed,
+       SS and FF against the released margins. Run r17: frozen passed,
        2,685 nets routed again against a goal of at most 2,900, every held
        net's wiring equal to release 1.0's; setup +21.1 ps at SS and hold
        +10.6 ps at FF against the released +20.6 and +10.033 ps. The held

@@ -462,7 +462,7 @@ the chip it is the same block with one more register:
   and the second copy to the output FIFO.
 
 The views of release 1.1 (``views/1.1``) are written by the release's view
-script from the ECO database of run r16 (``make eco-views``). Against
+script from the ECO database of run r17 (``make eco-views``). Against
 release 1.0's views:
 
 .. list-table::

@@ -728,3 +728,56 @@ to 2,002 flip-flops, 3,032 bits through each), four-state reset, SLVT share
 
 Not run on run r16: a clean ``make signoff`` of both releases, and the
 ``--release`` pass, which need the five hours of one clean run.
+
+Run r17, the clean run
+----------------------
+
+Run r17 is the release run of 1.1: ``make -j2 signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 26596bc into an empty
+build folder at 8 threads, then ``signoff run
+signoff/challis_tsvad_eco.toml --release`` on the same build. The make
+took 5 hours 14 minutes, with a peak of 39.1 GiB in the route stage's
+marker check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - release 1.0: synthesis to global route
+     - 18 min
+   * - release 1.0: detailed route and extraction
+     - 55 min
+   * - release 1.0: ECO, final stage, GDS and views
+     - 6 min
+   * - release 1.0: sign-off and own checks
+     - 44 min
+   * - ECO: placement and guides
+     - 8 min
+   * - ECO: route, five attempts with their marker checks
+     - 2 h 18 min
+   * - ECO: timing, GDS, sign-off, views and own checks
+     - 45 min
+
+Release 1.0's final DEF equals run r10's, and its sign-off figures are run
+r10's to the last digit (SIGNOFF PASS, 29 checks). The ECO's placement,
+guides, spliced DEF and final DEF equal run r16's, and so did every route
+attempt's counts (2,350, 2,628, 2,643, 2,645 and 2,646 nets; 25, 4, 0, 0
+and 0 violations; 295, 18, 4, 1 and 0 markers). Attempt 3 stopped on
+``DRT-1231`` and ran again with the pin's net laid afresh, with no hand
+step. The ECO configuration gave SIGNOFF PASS with 30 checks, every own
+check passed on both final databases, and ``runs/signoff.csv`` came out
+as recorded from run r16. The views built equal those in ``views/`` and
+``views/1.1``.
+
+.. code-block:: text
+
+   SIGNOFF PASS challis_tsvad: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS challis_tsvad_eco: 30 passed; not applicable: antenna, levels, faults, record
+   CHECK scan_shift PASS 8 chains of 1986 to 2002 flops (15936 in all) each shift 3032 bits through, final.odb
+   make exit 0 after 18858 s
+   SIGNOFF PASS challis_tsvad_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ``--release`` pass took 30 minutes and compared the record as well.
+Not run in run r17: the ``--release`` pass of release 1.0's configuration,
+which run r10 gave and whose inputs run r17 rebuilt unchanged.

@@ -249,3 +249,13 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations; markers of the stage's check 295, 18, 4, 1, 0; none by sign-off or the deck
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r17
+     - one ``make -j2 signoff`` from a clean clone of commit 26596bc, both releases: release 1.0 equal to run r10, the ECO equal to run r16; SIGNOFF PASS on both configurations, every own check passes on both databases, and the ECO configuration's ``--release`` pass gives SIGNOFF PASS (the release run of 1.1)
+     - 95,035
+     - +21.1 (sign-off)
+     - 0
+     - +10.6 at FF (sign-off)
+     - 0 (global route of every net)
+     - 0 router violations; markers of the stage's check 295, 18, 4, 1, 0; none by sign-off or the deck
+     - 14,840
+     - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
