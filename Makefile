@@ -123,7 +123,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	@tail -n 1 $(LOGS)/gds.log
 
 # DEF and GDS of an earlier routed stage, for a sign-off run with
-# -D stage=NAME while the ECO stages go on
+# -D stage=NAME while the later stages go on
 $(BUILD)/%.def: $(BUILD)/%.odb
 	ODB=$< DEF=$@ $(OPENROAD) scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1 || { tail -n 20 $(LOGS)/$*_def.log; exit 1; }
 
@@ -170,7 +170,6 @@ clean-flow:
 
 # Verification, CI and sign-off
 include scripts/checks.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/challis_tsvad.toml
 SIGNOFF_JOBS ?= 8
@@ -188,14 +187,12 @@ function:
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/scan_stitch.odb --out build/signoff/early
 
-ci: model-check function ci-place early eco-bench
+ci: model-check function ci-place early
 
 # The whole sign-off from a clean checkout: every stage to GDS, the views,
-# the sign-off command and the project's own checks, for release 1.0 and
-# for the ECO of release 1.1 on its final database. Every verdict counts.
-# With -j2 the patched tree is synthesized while release 1.0 is built.
+# the sign-off command and the project's own checks. Every verdict counts.
 .PHONY: release-signoff
-signoff: release-signoff eco-signoff
+signoff: release-signoff
 
 release-signoff: $(BUILD)/final.gds views
 	@status=0; \

@@ -5,6 +5,8 @@
     "rtl/tsvad_adder_tree.sv",
     "rtl/tsvad_clock_gate.sv",
     "rtl/tsvad_csr.sv",
+    "rtl/tsvad_gain_clamp.sv",
+    "rtl/tsvad_gain_floor.sv",
     "rtl/tsvad_gru.sv",
     "rtl/tsvad_gru_product.sv",
     "rtl/tsvad_lane.sv",

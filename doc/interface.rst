@@ -187,7 +187,8 @@ the presence beat.
      - presence
      - 1
 
-Gains and presence are Q1.15 in the range 1 to 32,767. The frame sequence
+Gains and presence are Q1.15 in the range 1 to 32,767. Each gain is at
+least GAIN_FLOOR.FLOOR; the presence is not clamped. The frame sequence
 number is the number of frames computed since ``rst_n`` before this one,
 modulo 65,536, so the first frame after ``rst_n`` carries 0. The
 output FIFO holds 24 beats. ``m_axis_tvalid`` never drops without a transfer
@@ -250,6 +251,13 @@ that is not listed is answered SLVERR, and a read of it returns 0.
      - RW
      - 0
      - Bit ``s`` marks enrollment slot ``s`` (0 to 31) as holding data.
+   * - 0x018
+     - GAIN_FLOOR
+     - RW
+     - 0
+     - [14:0] FLOOR, Q1.15 (0 to 32,767): the lowest band gain that leaves
+       the block. [31:15] read 0 and writes to them are ignored, so a write
+       of 0x8000 gives FLOOR 0, which is no floor.
    * - 0x020 + 4n
      - SCALE_n, n = 0 to 12
      - RW
@@ -305,9 +313,9 @@ Requantization steps
      - presence
      - INT16, Q4.11
 
-The scales and ENROLL_VALID are copied into the core at the start of each
-frame, and the frame uses that copy throughout. A change takes effect at the
-next frame.
+The scales, GAIN_FLOOR and ENROLL_VALID are copied into the core at the
+start of each frame, and the frame uses that copy throughout, its last gains
+included. A change takes effect at the next frame to start.
 
 Memory window
 -------------
@@ -381,8 +389,13 @@ Where requests meet
        response of WIN_CMD comes after the access.
    * - CTRL.ENABLE cleared during a frame
      - The frame finishes and its output leaves. No new frame starts.
-   * - SCALE or ENROLL_VALID written during a frame
-     - The frame uses the copy taken at its start.
+   * - SCALE, GAIN_FLOOR or ENROLL_VALID written during a frame
+     - The frame uses the copy taken at its start. This holds for every
+       gain of the frame, including the last ones, which leave after the
+       next frame has started.
+   * - GAIN_FLOOR written with some byte strobes low
+     - Only the bytes with their strobe high change. Byte 1 holds FLOOR
+       [14:8], and bit 15 of the write is ignored.
    * - Output FIFO almost full (20 of 24 beats) while a frame runs
      - The engine stalls until it has room again. Nothing is lost.
    * - Output FIFO almost full while the engine is idle
@@ -394,8 +407,9 @@ Where requests meet
        abandoned; both FIFOs are emptied (a beat accepted at that edge is
        lost); ``s_axis_tready`` and ``m_axis_tvalid`` are low from the next
        cycle until reset ends; the GRU state, the ring fill and the frame
-       counters return to 0. The registers, the SRAM contents and the
-       enrollment slots are kept. A frame whose output was being sent is cut
+       counters return to 0. The registers, GAIN_FLOOR among them, the SRAM
+       contents and the enrollment slots are kept. The next frame takes
+       its copy of the scales and the floor at its own start. A frame whose output was being sent is cut
        off, and its remaining beats are not sent.
    * - ``rst_n`` during a window access
      - The access is answered SLVERR. A write leaves its row wholly old or
@@ -404,8 +418,8 @@ Where requests meet
    * - ``cfg_rst_n`` asserted
      - Every register returns to its reset value, ``irq`` goes low, the
        AXI4-Lite port accepts nothing and drops any response not yet taken.
-       A frame in progress finishes with the scales copied at its start,
-       and no new frame starts, since ENABLE is 0.
+       A frame in progress finishes with the scales and the floor copied at
+       its start, and no new frame starts, since ENABLE is 0.
    * - ``cfg_rst_n`` during a window write
      - The core took the address and the whole row with the request, so the
        row ends wholly old (if the request had not reached the core) or

@@ -158,8 +158,32 @@ Gains and presence
 
 .. code-block:: text
 
-   gain[b]  = sigmoid(R16(sum_j G[b][j] h'[j] + bg[b], step 11))    b = 0 .. 63
+   gain[b]  = max(sigmoid(R16(sum_j G[b][j] h'[j] + bg[b], step 11)), FLOOR)    b = 0 .. 63
    presence = sigmoid(R16(sum_j P[j] h'[j] + bp, step 12))
+
+``FLOOR`` is the 15-bit field of GAIN_FLOOR (0 to 32,767) in the copy that the
+frame took at its start. The sigmoid is never below 1, so a floor of 0 or 1
+leaves every gain as it is. A floor of 3,277 keeps each band within -20 dB
+of full gain. The presence is never clamped.
+
+The clamp sits on the GRU output after the beat register, where a beat of
+four gains goes to the output FIFO. Ahead of the beat register, where a gain
+leaves the sigmoid, the release has 131 ps of slack at the slow corner, too
+little for a 15-bit comparison and a multiplexer, while the path from the
+beat register to the FIFO has more than 390 ps. Each of the four lanes has
+its own comparison and multiplexer, and the presence beat, marked by the
+registered last flag, passes unclamped.
+
+The gain and presence scales, and ``FLOOR`` with them, are copied twice. The
+first copy is taken at frame start with every other scale. The second is
+taken from the first at the lead of the first gain pass, and the gain passes
+and the clamp read it. The second copy is needed because the output tail of
+a frame (gains 32 to 63 still in the requantizer and the GRU stages)
+overlaps the start of the next frame when that frame is waiting in the input
+FIFO. With one copy, those gains would be clamped with the next frame's
+floor. While ``rst_n`` is applied both copies follow the register (the
+second one through the first), as the scale copies do, so the first frame
+after ``rst_n`` takes the register's value at its own start.
 
 Sigmoid and tanh
 ~~~~~~~~~~~~~~~~

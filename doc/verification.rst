@@ -6,8 +6,8 @@ from the specification before the RTL. The model writes the test cases in
 ``tests/cases/``: the memory image, the register values, the input frames and
 the expected output beats of each case, from ``rst_n`` on. Its own
 self-check (``python3 model/test_model.py``) compares the softmax and the GRU
-with floating point and checks that the committed cases equal what the
-generator writes.
+with floating point, checks the gain floor on the committed workload case,
+and checks that the committed cases equal what the generator writes.
 
 The top-level testbench (``tb/tsvad_tb.sv``) was written from the
 specification and *Challis-TSVAD interface* alone, without the RTL or the
@@ -90,8 +90,9 @@ Each run is one entry of ``plusargs`` in ``design.json``:
 
 ``+case`` picks the case in ``tests/cases/`` (ring for ``workload``,
 workload for the others) and ``+frames`` runs only the first frames of it.
-The parts can also be run alone as ``+test=malformed`` and
-``+test=reset_both``.
+The parts can also be run alone as ``+test=malformed``, ``+test=reset_both``
+and ``+test=floor``. A run stops after 20 failed checks, or after
+``+errors=N``.
 A run prints ``BENCH PASS`` last only if all its checks passed, and
 ``BENCH FAIL`` with the time, the cycle and the expected and actual values
 otherwise.
@@ -104,13 +105,15 @@ otherwise.
      - What it checks
      - Covers
    * - ``workload``
-     - Case ring, 100 frames with the input always valid and the output
-       always ready, bit-exact. All 128 slots are valid with equal scores,
-       and the ring of recent frames fills and wraps. Prints
+     - Case ring, 100 frames with the input always valid (except for the
+       hold of each last beat under "Gain floor") and the output always
+       ready, bit-exact. All 128 slots are valid with equal scores,
+       and the ring of recent frames fills and wraps. GAIN_FLOOR changes
+       for every frame (see "Gain floor"). Prints
        ``FIGURE frame_cycles``, the largest gap between the last output
        beats of consecutive frames, and fails above 1,600. Ends with
        FRAME_COUNT, RING_FILL = 96, FRAME_DONE and ``irq``.
-     - throughput; R2, R3, R9
+     - throughput; R2, R3, R9; E1
    * - ``hop``
      - Twelve single frames with idle gaps of 50 to 600 cycles. A real hop
        of 10 ms is far too long to simulate, and a few hundred cycles
@@ -127,7 +130,8 @@ otherwise.
      - Random gaps on the input, random delays on every AXI4-Lite channel
        (valid and ready), and an output that alternates long holds, a
        trickle near the almost-full mark and bursts. Register reads and
-       writes run alongside the frames. Bit-exact; fails unless a hold left
+       writes run alongside the frames, and GAIN_FLOOR changes for every
+       frame. Bit-exact; fails unless a hold left
        a backlog of three frames, which the output FIFO cannot hold without
        stalling the engine. Prints the number of stalled cycles that the
        ports show (see "Stalled cycles" below).
@@ -141,15 +145,16 @@ otherwise.
        reset the case starts again from frame 0, the first beat waits at the
        port, FRAME_COUNT and RING_FILL are 0 and the registers are kept (or
        at their reset values when ``cfg_rst_n`` was applied too). A long
-       ``rst_n`` shows CORE_RESET and refuses a window write.
+       ``rst_n`` shows CORE_RESET and refuses a window write. GAIN_FLOOR
+       holds a floor of 2,000 to 30,000 throughout.
      - R4, R5, R6, S4
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone at random points with register traffic in flight,
        during a stall, in each cycle around a frame start for both
        ``cfg_clk`` phases, around window and register accesses. Every
        register returns to its reset value, the frame in flight finishes
-       bit-exact with its copied scales, no other frame starts until ENABLE
-       is set again, and FRAME_DONE still works afterwards.
+       bit-exact with its copied scales and floor, no other frame starts
+       until ENABLE is set again, and FRAME_DONE still works afterwards.
      - S3, S4
    * - ``softmax`` (case one_slot)
      - No enrollment slot valid, so the first frame after ``rst_n`` has a
@@ -169,8 +174,9 @@ otherwise.
        IDLE, the interrupt with IRQ_ENABLE, FRAME_COUNT, ENABLE cleared
        during a frame, scales and ENROLL_VALID written during a frame, the
        output FIFO reaching its almost-full mark as a frame ends, and
-       FRAME_DONE cleared in each cycle around its event.
-     - S1, S2, S3
+       FRAME_DONE cleared in each cycle around its event. Then GAIN_FLOOR
+       (see "Gain floor").
+     - S1, S2, S3; E1, E3
 
 Together the eight runs take 22 s to 33 s in the sign-off build, depending
 on the load of the machine. Each run
@@ -226,7 +232,9 @@ a check:
      - ``registers``, ``reset_core``
    * - CTRL.ENABLE cleared during a frame
      - ``registers``
-   * - SCALE or ENROLL_VALID written during a frame
+   * - SCALE, GAIN_FLOOR or ENROLL_VALID written during a frame
+     - ``registers``, ``workload``, ``stall``
+   * - GAIN_FLOOR written with some byte strobes low
      - ``registers``
    * - Output FIFO almost full while a frame runs
      - ``stall``, ``registers``
@@ -373,6 +381,201 @@ K command was pending, and that slot 65 was read up to 300 times in a run
 and never after ``rst_n`` before it had been written.
 
 The gate-level runs have not been made yet.
+
+Gain floor
+----------
+
+Release 1.1 adds GAIN_FLOOR. The cases in ``tests/cases/`` were not
+regenerated and still hold the model's gains with no floor. Because the gains
+never feed back into the GRU state, the bench applies max(gain, FLOOR) itself
+to the 64 gains of each frame, with the floor that the frame copied at its
+start, and compares the result bit for bit. The presence beat is compared as
+it stands. The model's self-check shows on the committed workload case that
+its own floor is exactly this rule: floors 0 and 1 (also written as 0x8000,
+0xFFFF_8000 and 0xFFFF_8001) give the release 1.0 vectors bit for bit,
+floors 2, 3,277, 14,464, 32,766 and 32,767 change exactly the gains below
+them (3,277 clamps 148 of 1,536), 32,767 sets every gain to 32,767, and the
+presence never changes.
+
+The bench cannot see a frame start, so it knows the floor of each frame in
+one of three ways:
+
+- A floor written while the engine is idle applies to every frame queued
+  after it.
+- In ``workload`` and ``stall`` the floor changes for every frame. The last
+  input beat of frame k+1 is held back until frame k has started and the
+  floor of frame k+1 has been written. Frame k has started once a STATUS
+  read, accepted 16 or more cycles after frame k's last beat, shows
+  FRAME_READY clear, since frame k+1 is not yet whole. The held beat goes
+  16 cycles after the write response. Frame k+1 then waits whole in the
+  input FIFO while frame k computes its last gains, which is the E1 case
+  in every frame. The held beat goes a few tens of cycles after frame k
+  has started, long before frame k+1 can start, so the throughput figure
+  does not change.
+- Where a frame may start on either side of a floor write (a new floor
+  written at a random point just before ``rst_n``), either floor is
+  accepted, but all 16 gain beats of the frame must match the same one.
+
+The random floors are 0, 1 or 0x7FFF, any value, or most often a floor near
+one of the frame's own gains: one above or below it, or 1 to 2^i away for a
+random i. A fault in bit i of the clamp's comparison shows only on a gain
+within 2^i of the floor, and a floor one away from a gain shows such a fault
+in most bits of that gain's lane. Bits 31:15 of the write are random half of
+the time. The first six frames of ``workload`` get 0xFFFF_FFFF, 0x8000,
+3,277, 1, 0x7FFF and 0xFFFF_8000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Case
+     - Run
+     - Check
+   * - FLOOR 0, 1, a mid value, 0x7FFF and 0x8000 on computed frames
+     - ``workload``, ``registers``
+     - ``workload`` as above. ``registers`` sends six single frames from
+       frame 0 of case workload with 1, 0x8000, 0x7FFF, 2, 0xFFFF_8CCD and
+       0xFFFF_FFFF. Band 63 of these frames is 1 or 32,767, so floors 1, 2
+       and 0x7FFF meet a gain of their own value.
+   * - E1, floor written in frame N while frame N+1 waits
+     - ``registers``, ``workload``, ``stall``
+     - In ``registers``, frames N and N+1 are queued together from idle, and
+       the new floor is written 100 to 400 cycles after STATUS shows BUSY.
+       A STATUS read then shows BUSY and FRAME_READY, and FRAME_COUNT shows
+       that frame N has not finished. Frame N's 64 gains must keep the old
+       floor and frame N+1's take the new one, for the pairs 0 then 0x7FFF,
+       0x7FFF then 0, 3,277 then 20,000, and 24,000 then 1.
+   * - Floor written during a single frame
+     - ``registers``
+     - A random value is written during the frame of "scales and enrollment
+       written during a frame", and the frame keeps the old floor.
+   * - E3, register value and reset
+     - ``registers``
+     - Reset value 0. Writes of 0x7FFF, 0x8000, 0xFFFF_FFFF, 0xFFFF_8000,
+       1, 0xFFFF_0CCD and a random value read back as the value ANDed with
+       0x7FFF, with bits 31:15 read as 0 and the response OKAY. Writes of all
+       ones to the unlisted offsets (0x01C among them) leave it unchanged.
+       Offset 0x060 replaces 0x018 in the list of unlisted offsets.
+   * - Byte strobes
+     - ``registers``
+     - Strobes 0001, 0010, 0100, 1000 and 0000 alone, with every byte of the
+       write different from the register and bit 15 set, then seven random
+       strobes, each read back.
+   * - ``cfg_rst_n`` alone
+     - ``reset_cfg``
+     - A floor of 2,000 to 30,000 is set. After ``cfg_rst_n`` at random
+       points of the traffic, during a stall and around a frame start,
+       GAIN_FLOOR reads 0, the frame in flight finishes with its copied
+       floor, and the frames held back take the new floor written with
+       ENABLE.
+   * - ``rst_n`` alone
+     - ``reset_core``
+     - A new floor is written at a random point just before each ``rst_n``
+       in traffic. GAIN_FLOOR keeps it and the frames from frame 0 use it.
+       A floor written while a long ``rst_n`` is applied is used by the
+       frames after it.
+   * - Both resets together
+     - ``reset_core``
+     - GAIN_FLOOR reads 0 afterwards, and the restarted frames take the
+       floor written with ENABLE.
+   * - Floor random per frame
+     - ``workload``, ``stall``
+     - As above; in ``stall`` with the random stalls, gaps and register
+       traffic of that run, which also reads GAIN_FLOOR (OKAY, bits 31:15
+       zero).
+
+Results
+~~~~~~~
+
+Every run passes on the 1.1 RTL in the sign-off run of design and bench on
+the patched tree (run benchG), and again in the run that adds coverage and
+mutants (run benchG2). Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - ``frame_cycles`` and ``frame_latency``
+     - 1,462 and 1,517, as in release 1.0
+     - benchG
+   * - gains clamped, and at or above a floor of 2 or more
+     - ``workload`` 2,373 and 2,363, ``stall`` 490 and 406,
+       ``registers`` 358 and 218
+     - benchG
+   * - stalled cycles shown at the ports (``stall``, seed 3)
+     - 30,808 in 3 episodes
+     - benchG
+   * - the eight runs together
+     - 1,019 us of simulated time, and 44.1 s and 35.7 s of wall time on a
+       loaded machine (22.7 s unloaded in an earlier run of benchG2, whose bench
+       differed only in one comment)
+     - benchG, benchG2
+   * - line and branch coverage
+     - 99.2% (1,260 of 1,270) and 98.2% (483 of 492), with no uncovered
+       line or branch in the floor logic
+     - benchG2
+   * - mutants over all modules and in control logic
+     - 30 of 30 (2 more proved equivalent) and 17 of 20 (1 more proved
+       equivalent)
+     - benchG2
+
+The three control survivors are the ones listed under "Surviving mutants".
+Two mutants of the draw fall in the floor logic and both are caught: the
+reset value of FLOOR[8] inverted (by ``reset_cfg``) and bit 2 of the gain
+stuck at 0 in the comparison of beat lane 1 (by ``stall``). The second one
+survived a first run of the check, in which the random floors were one of
+the frame's gains or one above it. It shows only with a floor 1 to 3 below a
+gain of that lane whose bit 2 is set, and it led to the floors near a gain
+described above. The stalled-cycle count depends on the traffic, which the
+floor writes and the held beats change, so it differs from the figure of
+release 1.0.
+
+The new checks were also run outside sign-off, with Verilator built as the
+bench check builds it, on release 1.0's RTL and on scratch copies of the 1.1
+RTL with one fault each. None of these copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Runs that fail, of ``floor``, ``registers``, ``workload``, ``stall``,
+       ``reset_core`` and ``reset_cfg``
+   * - Release 1.0 (no GAIN_FLOOR)
+     - All six, first on the SLVERR of 0x018. With the limit lifted
+       (``+errors=100000``), ``floor`` fails 127 checks: besides the
+       SLVERR, every frame with a floor above some of its gains, among them
+       frame N+1 of the pairs 0 then 0x7FFF and 3,277 then 20,000, and
+       frame N of the pairs 0x7FFF then 0 and 24,000 then 1.
+   * - One floor copy, taken at frame start (E1)
+     - ``floor``, ``registers``, ``workload``, ``stall``: gains 16 to 63
+       of frame N leave with the floor of frame N+1.
+   * - No copy, the clamp reads the register
+     - ``floor``, ``registers``, ``workload``, ``stall``, and ``reset_cfg``
+       (the frame in flight loses its floor at ``cfg_rst_n``).
+   * - ``rst_n`` clears GAIN_FLOOR
+     - ``reset_core``, ``reset_cfg``
+   * - ``cfg_rst_n`` leaves GAIN_FLOOR as it was
+     - ``reset_core`` (both resets), ``reset_cfg``
+   * - Strobes of bytes 0 and 1 swapped, or ignored
+     - ``registers``
+   * - Presence beat clamped too
+     - All six
+   * - A gain one below the floor left as it is
+     - ``floor``, ``registers``, ``workload``, ``stall``
+   * - FLOOR[14] lost in the clamp
+     - All six
+   * - Bit 2 of the gain stuck at 0 in the comparison of lane 1
+       (mutant 19 of the draw)
+     - ``stall``
+   * - Read-back of GAIN_FLOOR lost
+     - ``registers``, ``reset_core``
+   * - A read of 0x018 answered SLVERR
+     - ``registers``, ``stall``, ``reset_core``, ``reset_cfg``
+   * - A write of 0x018 answered SLVERR
+     - All six
 
 Own checks
 ----------

@@ -420,6 +420,91 @@ def test_frames():
     check(model.frame(frames[7]) == fresh.frame(frames[7]), "reset gives the first-frame result")
 
 
+# Gain floor on the committed vectors
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def case_model(folder):
+    model = tm.TsvadModel()
+    for index, value in enumerate(read_hex(os.path.join(folder, "mem.hex"))):
+        model.write_row(index // tm.ROWS, index % tm.ROWS, value)
+    registers = read_hex(os.path.join(folder, "regs.hex"))
+    model.scales = registers[:tm.STEPS]
+    model.enroll_valid = registers[tm.STEPS]
+    return model
+
+
+def case_frames(folder):
+    beats = read_hex(os.path.join(folder, "in.hex"))
+    frames = []
+    for first in range(0, len(beats), 8):
+        data = b"".join(beat.to_bytes(8, "little") for beat in beats[first:first + 8])
+        frames.append(tm.signed_bytes(data))
+    return frames
+
+
+def beat_gains(beats):
+    return [beat >> (16 * lane) & 0xFFFF for beat in beats[:16] for lane in range(4)]
+
+
+def run_floors(folder, floors):
+    model = case_model(folder)
+    outputs = []
+    for x, floor in zip(case_frames(folder), floors):
+        model.gain_floor = floor
+        outputs.append(model.frame(x))
+    return outputs
+
+
+def test_gain_floor(cases):
+    folder = os.path.join(cases, "workload")
+    if not os.path.isdir(folder):
+        check(False, "no workload case in %s" % cases)
+        return
+    expected = read_hex(os.path.join(folder, "out.hex"))
+    released = [expected[first:first + 17] for first in range(0, len(expected), 17)]
+    count = len(released)
+    unclamped = [gain for beats in released for gain in beat_gains(beats)]
+    check(min(unclamped) == 1 and max(unclamped) == 32767,
+          "workload gains reach 1 and 32767, so floors 1 and 32767 meet a gain")
+
+    # floors that change nothing: 0, 1, and writes whose FLOOR field is 0 or 1
+    for register in (0, 1, 0x8000, 0xFFFF8000, 0xFFFF8001):
+        outputs = run_floors(folder, [register] * count)
+        check(outputs == released, "floor register 0x%08x gives the release 1.0 output" % register)
+
+    # mid floors clamp exactly the gains below them, the presence beat never
+    rng = random.Random(13)
+    for floor in (2, 3277, 14464, 0x7FFE, 0x7FFF):
+        outputs = run_floors(folder, [floor | rng.getrandbits(17) << 15] * count)
+        clamped = 0
+        wrong = []
+        for frame, (beats, old) in enumerate(zip(outputs, released)):
+            check(beats[16] == old[16], "floor %d leaves the presence beat of frame %d" % (floor, frame))
+            for band, (gain, raw) in enumerate(zip(beat_gains(beats), beat_gains(old))):
+                if gain != max(raw, floor):
+                    wrong.append("frame %d band %d gives %d from %d" % (frame, band, gain, raw))
+                clamped += raw < floor
+        check(not wrong, "floor %d: %d gains wrong, first %s" % (floor, len(wrong), wrong[:1]))
+        check(0 < clamped < len(unclamped) or floor == 0x7FFF,
+              "floor %d clamps some gains and leaves others" % floor)
+        if floor == 0x7FFF:
+            check(all(gain == 32767 for beats in outputs for gain in beat_gains(beats)),
+                  "floor 0x7FFF sets every gain to 32767")
+        if floor == 3277:
+            figure("floor_3277_clamped_gains", "%d of %d" % (clamped, len(unclamped)))
+
+    # a new floor for every frame; the GRU state never sees the gains
+    floors = [rng.choice([0, 1, 0x7FFF, rng.randrange(1 << 15)]) for _ in range(count)]
+    outputs = run_floors(folder, floors)
+    check(all(beat_gains(beats) == [max(raw, floor) for raw in beat_gains(old)] and beats[16] == old[16]
+              for beats, old, floor in zip(outputs, released, floors)),
+          "a floor that changes every frame applies to its own frame only")
+
+
 def test_regeneration(cases):
     if not os.path.isdir(cases):
         check(False, "no committed cases in %s" % cases)
@@ -461,6 +546,7 @@ def main():
     test_gru(sig_error, tan_error)
     test_memory_map()
     test_frames()
+    test_gain_floor(arguments.cases)
     test_regeneration(arguments.cases)
 
     if failures:

@@ -12,6 +12,7 @@ UNITS = 32
 BANDS = 64
 DIM = 64
 ROWS = 256
+FLOOR_MASK = 0x7FFF
 
 # Memory numbering of the window: pair p uses MEM 2p (bytes 0..15) and 2p+1
 PAIR_W0, PAIR_W1, PAIR_W2, PAIR_K, PAIR_V = 0, 1, 2, 3, 4
@@ -285,6 +286,7 @@ class TsvadModel:
         self.mem = [[0] * ROWS for _ in range(10)]
         self.scales = [0] * STEPS
         self.enroll_valid = 0
+        self.gain_floor = 0
         self._weights = None
         self.reset()
 
@@ -342,6 +344,7 @@ class TsvadModel:
             raise ValueError("a frame is 64 INT8 values")
         scales = list(self.scales)
         enroll = self.enroll_valid
+        floor = self.gain_floor & FLOOR_MASK
         weights = self.weights()
         if trace is not None:
             trace.setdefault("acc", {step: [] for step in range(STEPS)})
@@ -381,7 +384,8 @@ class TsvadModel:
 
         # GRU, gains and presence
         new_state, gates = gru_step(context, self.state, weights, scales, trace)
-        gains, presence = heads(new_state, weights, scales, trace)
+        sigmoid_gains, presence = heads(new_state, weights, scales, trace)
+        gains = [max(gain, floor) for gain in sigmoid_gains]
 
         sequence = self.frames & 0xFFFF
         if trace is not None:
@@ -389,8 +393,8 @@ class TsvadModel:
                 "q": q, "k": k, "v": v, "slot": slot, "valid": valid,
                 "scores": scores, "scaled": scaled, "p": probabilities,
                 "softmax": detail, "context": context, "state": list(self.state),
-                "new_state": new_state, "gates": gates, "gains": gains,
-                "presence": presence, "sequence": sequence})
+                "new_state": new_state, "gates": gates, "sigmoid_gains": sigmoid_gains,
+                "floor": floor, "gains": gains, "presence": presence, "sequence": sequence})
         self.state = new_state
         self.frames += 1
 

@@ -111,6 +111,7 @@ module challis_tsvad (
   // Control registers
   logic         enable;
   logic [272:0] scales;
+  logic [14:0]  gain_floor;
   logic [31:0]  enroll_valid;
   logic         engine_busy;
   logic         engine_idle;
@@ -191,6 +192,7 @@ module challis_tsvad (
   logic         update_done;
   logic [511:0] state;
   logic [15:0]  frame_number;
+  logic [14:0]  frame_floor;
   logic         gru_valid;
 
   tsvad_csr csr (
@@ -219,6 +221,7 @@ module challis_tsvad (
     .irq              (irq),
     .enable           (enable),
     .scales           (scales),
+    .gain_floor       (gain_floor),
     .enroll_valid     (enroll_valid),
     .engine_busy      (engine_busy),
     .engine_idle      (engine_idle),
@@ -278,6 +281,7 @@ module challis_tsvad (
     .scan_en          (scan_en),
     .enable           (enable),
     .scales           (scales),
+    .gain_floor       (gain_floor),
     .enroll_valid     (enroll_valid),
     .frame_ready      (frame_ready),
     .pop              (pop),
@@ -323,6 +327,7 @@ module challis_tsvad (
     .update_start     (update_start),
     .update_done      (update_done),
     .frame_number     (frame_number),
+    .frame_floor      (frame_floor),
     .engine_busy      (engine_busy),
     .engine_idle      (engine_idle),
     .ring_fill        (ring_fill),
@@ -464,6 +469,7 @@ module challis_tsvad (
     .update_done  (update_done),
     .state        (state),
     .frame_number (frame_number),
+    .frame_floor  (frame_floor),
     .out_valid    (gru_valid),
     .out_data     (push_data),
     .out_last     (push_last)

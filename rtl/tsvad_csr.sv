@@ -32,6 +32,7 @@ module tsvad_csr (
 
   output logic         enable,
   output logic [272:0] scales,
+  output logic [14:0]  gain_floor,
   output logic [31:0]  enroll_valid,
   input  logic         engine_busy,
   input  logic         engine_idle,
@@ -60,6 +61,7 @@ module tsvad_csr (
   localparam logic [13:0] IRQ_ENABLE = 14'h003;
   localparam logic [13:0] FRAME_COUNT = 14'h004;
   localparam logic [13:0] ENROLL_VALID = 14'h005;
+  localparam logic [13:0] GAIN_FLOOR = 14'h006;
   localparam logic [13:0] SCALE_0 = 14'h008;
   localparam logic [13:0] WIN_DATA_0 = 14'h020;
   localparam logic [13:0] WIN_CMD = 14'h024;
@@ -132,6 +134,7 @@ module tsvad_csr (
   logic        write_irq_status;
   logic        write_irq_enable;
   logic        write_enroll;
+  logic        write_floor;
   logic        write_command;
   logic [12:0] write_scale;
   logic [3:0]  write_win_data;
@@ -148,13 +151,14 @@ module tsvad_csr (
       write_win_data[k] = write_valid & (write_word == WIN_DATA_0 + 14'(k));
   end
 
-  assign write_listed = (write_word <= ENROLL_VALID)
+  assign write_listed = (write_word <= ENROLL_VALID) | (write_word == GAIN_FLOOR)
                       | ((write_word >= SCALE_0) & (write_word < SCALE_0 + 14'(SCALES)))
                       | ((write_word >= WIN_DATA_0) & (write_word <= WIN_CMD));
   assign write_ctrl = write_valid & (write_word == CTRL) & write_strobe[0];
   assign write_irq_status = write_valid & (write_word == IRQ_STATUS) & write_strobe[0];
   assign write_irq_enable = write_valid & (write_word == IRQ_ENABLE) & write_strobe[0];
   assign write_enroll = write_valid & (write_word == ENROLL_VALID);
+  assign write_floor = write_valid & (write_word == GAIN_FLOOR);
   assign write_command = write_valid & (write_word == WIN_CMD);
 
   for (genvar b = 0; b < 4; b++) begin : strobe_mask
@@ -403,9 +407,12 @@ module tsvad_csr (
   end
 
   // read decode
+  // GAIN_FLOOR is merged in after the decode of the other registers, so
+  // that their read multiplexer stays as it was.
   logic        read_valid;
   logic        read_listed;
   logic [31:0] read_value;
+  logic        read_floor;
 
   always_comb begin
     read_value = '0;
@@ -440,6 +447,8 @@ module tsvad_csr (
       end
   end
 
+  assign read_floor = read_word == GAIN_FLOOR;
+
   logic read_control_clk;
 
   tsvad_clock_gate read_control_gate (
@@ -455,7 +464,6 @@ module tsvad_csr (
       read_valid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
     end else begin
       read_valid <= read_accept;
 
@@ -466,12 +474,36 @@ module tsvad_csr (
 
       if (read_valid) begin
         s_axil_rvalid <= 1'b1;
-        s_axil_rresp <= read_listed ? OKAY : SLVERR;
-        s_axil_rdata <= read_value;
+        s_axil_rresp <= (read_listed | read_floor) ? OKAY : SLVERR;
       end else if (s_axil_rready)
         s_axil_rvalid <= 1'b0;
     end
   end
+
+  // GAIN_FLOOR and its read-back
+  // The read data register loads the next value that it had before the
+  // floor existed, with the floor ORed in. A read of GAIN_FLOOR finds that
+  // value 0, since the other registers leave the offset unlisted.
+  logic [31:0] read_data_release;
+  logic [31:0] read_data;
+
+  assign read_data_release = cfg_rst ? 32'b0 : read_valid ? read_value : s_axil_rdata;
+
+  tsvad_gain_floor floor (
+    .cfg_clk           (cfg_clk),
+    .cfg_rst           (cfg_rst),
+    .scan_en           (scan_en),
+    .write_floor       (write_floor),
+    .write_strobe      (write_strobe[1:0]),
+    .write_data        (write_data[14:0]),
+    .read_floor        (read_valid & read_floor & ~cfg_rst),
+    .read_data_release (read_data_release),
+    .read_data         (read_data),
+    .gain_floor        (gain_floor)
+  );
+
+  always_ff @(posedge read_control_clk)
+    s_axil_rdata <= read_data;
 
   assign s_axil_arready = read_ready & ~cfg_rst;
 

@@ -20,6 +20,7 @@ module tsvad_gru (
   output logic               update_done,
   output logic [511:0]       state,
   input  logic [15:0]        frame_number,
+  input  logic [14:0]        frame_floor,
   output logic               out_valid,
   output logic [63:0]        out_data,
   output logic               out_last
@@ -412,7 +413,9 @@ module tsvad_gru (
 
   // Output beat
   // Gains fill the beat four at a time in band order. The presence beat
-  // takes the whole word.
+  // takes the whole word. Each gain of a beat leaves no lower than the
+  // frame's floor. The clamp follows the beat register, where the path to the
+  // output FIFO has time for it, and the presence beat (out_last) passes it.
   logic presence;
 
   assign presence = stage_valid[5] & (stage_kind[5] == KIND_PRESENCE);
@@ -441,7 +444,15 @@ module tsvad_gru (
       end
     end
 
-    assign out_data[16 * lane +: 16] = lane_data;
+    logic [15:0] floored;
+
+    tsvad_gain_clamp clamp (
+      .gain    (lane_data),
+      .floor   (frame_floor),
+      .floored (floored)
+    );
+
+    assign out_data[16 * lane +: 16] = out_last ? lane_data : floored;
   end
 
 endmodule

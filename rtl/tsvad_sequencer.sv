@@ -17,6 +17,7 @@ module tsvad_sequencer #(
   // configuration
   input  logic                enable,
   input  logic [272:0]        scales,
+  input  logic [14:0]         gain_floor,
   input  logic [31:0]         enroll_valid,
   // streams
   input  logic                frame_ready,
@@ -71,6 +72,7 @@ module tsvad_sequencer #(
   output logic                update_start,
   input  logic                update_done,
   output logic [15:0]         frame_number,
+  output logic [14:0]         frame_floor,
   // status
   output logic                engine_busy,
   output logic                engine_idle,
@@ -358,6 +360,7 @@ module tsvad_sequencer #(
   logic [20:0] scale_copy [13];
   logic [20:0] gain_scale;
   logic [20:0] presence_scale;
+  logic [14:0] floor_copy;
   logic [31:0] enroll_copy;
   logic [6:0]  ring_next;
   logic        request_next;
@@ -721,8 +724,8 @@ module tsvad_sequencer #(
   end
 
   // Frame copies and ring
-  // The gain and presence scales are copied once more for the tail, because
-  // the tail overlaps the start of the next frame.
+  // The gain and presence scales and the gain floor are copied once more
+  // for the tail, because the tail overlaps the start of the next frame.
   tsvad_clock_gate copy_gate (
     .clk       (clk),
     .enable    ((start & ~stall_core) | rst),
@@ -734,6 +737,7 @@ module tsvad_sequencer #(
     for (int step = 0; step < 13; step++) begin
       scale_copy[step] <= scales[21 * step +: 21];
     end
+    floor_copy <= gain_floor;
     enroll_copy <= enroll_valid;
     frame_slot <= ring_next;
     if (rst) begin
@@ -755,6 +759,7 @@ module tsvad_sequencer #(
   always_ff @(posedge tail_copy_clk) begin
     gain_scale <= scale_copy[STEP_GAIN];
     presence_scale <= scale_copy[STEP_PRESENCE];
+    frame_floor <= floor_copy;
   end
 
   // Valid slots: the marked enrollment slots and the filled part of the ring

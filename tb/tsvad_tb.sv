@@ -10,6 +10,7 @@ module tsvad_tb;
   localparam logic [15:0] IRQ_ENABLE = 16'h000C;
   localparam logic [15:0] FRAME_COUNT = 16'h0010;
   localparam logic [15:0] ENROLL_VALID = 16'h0014;
+  localparam logic [15:0] GAIN_FLOOR = 16'h0018;
   localparam logic [15:0] SCALE_0 = 16'h0020;
   localparam logic [15:0] WIN_DATA_0 = 16'h0080;
   localparam logic [15:0] WIN_CMD = 16'h0090;
@@ -20,6 +21,7 @@ module tsvad_tb;
   localparam logic [31:0] FRAME_READY = 32'h0000_0008;
   localparam logic [31:0] STATUS_MASK = 32'h0000_7F0F;
   localparam logic [31:0] SCALE_MASK = 32'h001F_FFFF;
+  localparam logic [31:0] FLOOR_MASK = 32'h0000_7FFF;
   localparam logic [31:0] WIN_CMD_MASK = 32'h0001_0FFF;
   localparam logic [31:0] WIN_WRITE = 32'h0001_0000;
   localparam logic [31:0] ALL = 32'hFFFF_FFFF;
@@ -116,6 +118,7 @@ module tsvad_tb;
   string       test_name;
   string       case_name;
   int          errors = 0;
+  int          error_limit = 20;
   bit          monitors_on = 0;
   int unsigned cycle = 0;
   int unsigned cycle_limit = 2_000_000;
@@ -134,7 +137,7 @@ module tsvad_tb;
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
-    if (errors >= 20)
+    if (errors >= error_limit)
       finish_run();
   endtask
 
@@ -245,6 +248,7 @@ module tsvad_tb;
     if (cfg_length > 0) begin
       staged_row = '0;
       staged_known = 1'b1;
+      floor_setting = '0;
     end
   endtask
 
@@ -277,6 +281,27 @@ module tsvad_tb;
     $display("case %s: %0d frames, running %0d", name, frames, run_frames);
   endtask
 
+  // Gain floor. The cases hold the model's gains with no floor, and the gains never feed
+  // back into the state, so the bench applies max(gain, FLOOR) itself with the floor that
+  // each frame copied at its start. A frame whose start may fall on either side of a floor
+  // write gets a second candidate, and all its gain beats must match one of the two.
+  logic [14:0] floor_setting = '0;
+  logic [14:0] floor_program = '0;
+  logic [14:0] frame_floor [0:MAX_FRAMES-1];
+  logic [14:0] frame_floor_other [0:MAX_FRAMES-1];
+  logic [1:0]  frame_floor_fits [0:MAX_FRAMES-1];
+  int          gains_clamped = 0;
+  int          gains_above_floor = 0;
+
+  function automatic logic [63:0] floored_beat(input logic [63:0] beat, input logic [14:0] floor);
+    logic [63:0] result;
+    result = beat;
+    for (int lane = 0; lane < 4; lane++)
+      if (beat[16*lane +: 16] < {1'b0, floor})
+        result[16*lane +: 16] = {1'b0, floor};
+    return result;
+  endfunction
+
   // frame input stream
   typedef struct packed {
     logic        last;
@@ -291,6 +316,9 @@ module tsvad_tb;
   int unsigned input_last_cycle = 0;
   int unsigned input_first_cycle = 0;
   bit          input_first_pending = 1'b0;
+  int          frames_sent = 0;
+  int          frames_released = 1 << 30;
+  int unsigned frame_sent_cycle [0:MAX_FRAMES-1];
 
   initial begin
     s_axis_tvalid = 1'b0;
@@ -300,8 +328,12 @@ module tsvad_tb;
       core_tick();
       if (input_fire) begin
         if (input_queue.size() > 0) begin
-          if (input_queue[0].last)
+          if (input_queue[0].last) begin
             input_last_cycle = cycle;
+            if (frames_sent < MAX_FRAMES)
+              frame_sent_cycle[frames_sent] = cycle;
+            frames_sent++;
+          end
           void'(input_queue.pop_front());
         end
         if (input_first_pending) begin
@@ -312,7 +344,8 @@ module tsvad_tb;
       if (input_queue.size() == 0)
         s_axis_tvalid = 1'b0;
       else if (!s_axis_tvalid || input_fire)
-        s_axis_tvalid = $urandom_range(99) >= input_gap_percent;
+        s_axis_tvalid = $urandom_range(99) >= input_gap_percent
+                        && !(input_queue[0].last && frames_sent >= frames_released);
       if (s_axis_tvalid) begin
         s_axis_tdata = input_queue[0].data;
         s_axis_tlast = input_queue[0].last;
@@ -325,6 +358,9 @@ module tsvad_tb;
   end
 
   task automatic queue_frame();
+    frame_floor[next_frame] = floor_setting;
+    frame_floor_other[next_frame] = floor_setting;
+    frame_floor_fits[next_frame] = 2'b11;
     for (int beat = 0; beat < IN_BEATS; beat++)
       input_queue.push_back({beat == IN_BEATS - 1, input_image[next_frame*IN_BEATS + beat]});
     next_frame++;
@@ -372,18 +408,41 @@ module tsvad_tb;
   int unsigned stalled_cycles = 0;
 
   task automatic check_output_beat(input logic [63:0] data, input logic last);
-    int frame;
-    int beat;
+    int          frame;
+    int          beat;
+    logic [63:0] expected;
+    logic [63:0] other;
+    logic [1:0]  fits;
+    logic [14:0] floor;
     frame = output_index / OUT_BEATS;
     beat = output_index % OUT_BEATS;
     if (frame >= run_frames) begin
       fail($sformatf("output beat 0x%016h after the last expected frame (%0d frames)", data, run_frames));
+    end else if (beat == OUT_BEATS - 1) begin
+      if (data !== output_image[output_index] || !last)
+        fail($sformatf("frame %0d beat %0d: expected 0x%016h last 1, got 0x%016h last %0d",
+                       frame, beat, output_image[output_index], data, last));
+      frame_done_cycle[frame] = cycle;
     end else begin
-      if (data !== output_image[output_index] || last !== (beat == OUT_BEATS - 1))
-        fail($sformatf("frame %0d beat %0d: expected 0x%016h last %0d, got 0x%016h last %0d",
-                       frame, beat, output_image[output_index], beat == OUT_BEATS - 1, data, last));
-      if (beat == OUT_BEATS - 1)
-        frame_done_cycle[frame] = cycle;
+      floor = frame_floor[frame];
+      expected = floored_beat(output_image[output_index], floor);
+      other = floored_beat(output_image[output_index], frame_floor_other[frame]);
+      fits = frame_floor_fits[frame] & {data === other, data === expected};
+      if (fits == 2'b00 || last !== 1'b0)
+        fail($sformatf("frame %0d beat %0d: expected 0x%016h (floor %0d)%s last 0, got 0x%016h last %0d",
+                       frame, beat, frame_floor_fits[frame][0] ? expected : other,
+                       frame_floor_fits[frame][0] ? floor : frame_floor_other[frame],
+                       frame_floor_fits[frame] == 2'b11 && other !== expected
+                         ? $sformatf(" or 0x%016h (floor %0d)", other, frame_floor_other[frame]) : "",
+                       data, last));
+      else
+        frame_floor_fits[frame] = fits;
+      if (floor == frame_floor_other[frame] && floor > 1)
+        for (int lane = 0; lane < 4; lane++)
+          if (output_image[output_index][16*lane +: 16] < {1'b0, floor})
+            gains_clamped++;
+          else
+            gains_above_floor++;
     end
     output_index++;
   endtask
@@ -454,6 +513,7 @@ module tsvad_tb;
     input_first_pending = 1'b1;
     output_index = 0;
     next_frame = 0;
+    frames_sent = 0;
     dropped_since_reset = 0;
     queue_frames(queued);
   endtask
@@ -940,10 +1000,29 @@ module tsvad_tb;
     end
   endtask
 
+  task automatic write_floor(input logic [31:0] value);
+    write_register(GAIN_FLOOR, value);
+    floor_setting = value[14:0];
+  endtask
+
+  // the floor of the queued frames from `first` on, which have not started yet; with
+  // `either` set, they may still have taken the old one
+  task automatic set_waiting_floor(input int first, input logic [14:0] floor, input bit either);
+    for (int frame = first; frame < next_frame; frame++) begin
+      if (!either) begin
+        frame_floor[frame] = floor;
+        frame_floor_fits[frame] = 2'b11;
+      end
+      frame_floor_other[frame] = floor;
+    end
+  endtask
+
+  // Bits 31:15 of the floor write are random, since the register ignores them.
   task automatic program_registers();
     for (int n = 0; n < 13; n++)
       write_register(SCALE_0 + 16'(4*n), register_image[n]);
     write_register(ENROLL_VALID, register_image[13]);
+    write_floor({17'($urandom), floor_program});
     write_register(IRQ_ENABLE, irq_enable_setting);
     write_register(CTRL, 32'h1);
   endtask
@@ -962,6 +1041,14 @@ module tsvad_tb;
       end
       core_wait(8);
     end
+  endtask
+
+  // After cfg_rst_n the frames that had not started wait for ENABLE, and take the floor
+  // written with it, which differs from the one of the frames before.
+  task automatic reprogram_after_cfg_reset();
+    floor_program = 15'($urandom_range(2000, 30000));
+    set_waiting_floor(output_index / OUT_BEATS, floor_program, 1'b0);
+    program_registers();
   endtask
 
   function automatic int ring_fill(input int computed);
@@ -998,13 +1085,89 @@ module tsvad_tb;
     return worst;
   endfunction
 
+  // GAIN_FLOOR changed for every frame. The bench cannot see a frame start, so frame k+1's
+  // last beat is held until frame k has started and frame k+1's floor is written. Frame
+  // k+1 then waits in the input FIFO while frame k's last gains are computed.
+  localparam int FLOOR_MARGIN = 16;
+  bit floor_per_frame = 1'b0;
+
+  // Frame k has started once no whole frame is in the input FIFO, with frame k sent and
+  // frame k+1 held back. The margin covers the FIFO's registered flag.
+  task automatic wait_frame_started(input int frame);
+    access_t     result;
+    int unsigned start;
+    start = cycle;
+    forever begin
+      if (frames_sent > frame) begin
+        axil_read_access(STATUS, result);
+        if (result.completed && result.accept_cycle >= frame_sent_cycle[frame] + FLOOR_MARGIN
+            && !result.data[3])
+          return;
+      end
+      if (cycle - start > 20 * FRAME_TIMEOUT) begin
+        fail($sformatf("frame %0d never left the input FIFO", frame));
+        return;
+      end
+      core_wait(8);
+    end
+  endtask
+
+  // Floors 0, 1 and 0x7FFF, any value, or most often a floor near one of the frame's
+  // gains. A fault in bit i of the clamp's comparison shows only on a gain within 2^i of
+  // the floor, so the distance is 1, or 1 to 2^i for a random i.
+  function automatic logic [31:0] random_floor(input int frame);
+    int          gain;
+    int          distance;
+    int          floor;
+    gain = int'(output_image[frame*OUT_BEATS + $urandom_range(15)][16*$urandom_range(3) +: 16]);
+    distance = 1 + int'($urandom % (32'h1 << $urandom_range(14)));
+    case ($urandom_range(9))
+      0: floor = 0;
+      1: floor = 1;
+      2: floor = 32767;
+      3: floor = $urandom_range(32767);
+      4, 5, 6: floor = $urandom_range(1) == 1 ? gain + 1 : gain - 1;
+      default: floor = $urandom_range(1) == 1 ? gain + distance : gain - distance;
+    endcase
+    floor = floor < 0 ? 0 : floor > 32767 ? 32767 : floor;
+    return {$urandom_range(1) == 1 ? 17'($urandom) : 17'h0, 15'(floor)};
+  endfunction
+
+  task automatic floor_writer(input int count);
+    logic [31:0] fixed [6] = '{ALL, 32'h0000_8000, 32'h0000_0CCD, 32'h0000_0001, 32'h0000_7FFF, 32'hFFFF_8000};
+    logic [31:0] value;
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0)
+        wait_frame_started(frame - 1);
+      value = test_name == "workload" && frame < 6 ? fixed[frame] : random_floor(frame);
+      write_floor(value);
+      frame_floor[frame] = value[14:0];
+      frame_floor_other[frame] = value[14:0];
+      core_wait(FLOOR_MARGIN);
+      frames_released = frame + 1;
+    end
+    frames_released = 1 << 30;
+  endtask
+
+  task automatic check_floor_counts();
+    $display("gain floor: %0d gains clamped, %0d at or above a floor of 2 or more", gains_clamped, gains_above_floor);
+    if (gains_clamped == 0 || gains_above_floor == 0)
+      fail("the floors never both clamped a gain and left one");
+  endtask
+
   // sustained workload and the softmax cases
   task automatic run_sustained(input bit print_figure);
     int worst;
     output_mode = READY_ALWAYS;
     input_gap_percent = 0;
+    if (floor_per_frame)
+      frames_released = 0;
     queue_frames(run_frames);
-    wait_frames_out(run_frames, run_frames * FRAME_TIMEOUT);
+    fork
+      if (floor_per_frame)
+        floor_writer(run_frames);
+      wait_frames_out(run_frames, run_frames * FRAME_TIMEOUT);
+    join
     worst = worst_frame_cycles(run_frames);
     if (print_figure)
       $display("FIGURE frame_cycles %0d", worst);
@@ -1014,6 +1177,8 @@ module tsvad_tb;
     expect_register(IRQ_STATUS, 32'h1, 32'h3, "FRAME_DONE after the last frame");
     if (!irq)
       fail("irq low with FRAME_DONE set and enabled");
+    if (floor_per_frame)
+      check_floor_counts();
   endtask
 
   // Single frames with idle time between them. A real hop is 10 ms, far too long to
@@ -1119,7 +1284,7 @@ module tsvad_tb;
     computed_before = 0;
     while (!traffic_stop) begin
       n = $urandom_range(12);
-      case ($urandom_range(5))
+      case ($urandom_range(6))
         0: begin
           axil_read_access(STATUS, result);
           if (result.completed && (result.response !== OKAY || result.data[14:8] > 96 || result.data[2]))
@@ -1153,6 +1318,11 @@ module tsvad_tb;
               || (traffic_checks_registers && (result.data & SCALE_MASK) !== (register_image[n] & SCALE_MASK))))
             fail($sformatf("SCALE_%0d read %s 0x%08h during traffic", n, response_name(result), result.data));
         end
+        5: begin
+          axil_read_access(GAIN_FLOOR, result);
+          if (result.completed && (result.response !== OKAY || result.data[31:15] != 0))
+            fail($sformatf("GAIN_FLOOR read %s 0x%08h during traffic", response_name(result), result.data));
+        end
         default: begin
           axil_read_access(ENROLL_VALID, result);
           if (result.completed && (result.response !== OKAY
@@ -1175,8 +1345,10 @@ module tsvad_tb;
   task automatic test_stall();
     traffic_checks_registers = 1'b1;
     count_stalls = 1'b1;
+    frames_released = 0;
     fork
       register_traffic();
+      floor_writer(run_frames);
       begin
         output_mode = READY_NEVER;
         queue_frames(run_frames);
@@ -1200,6 +1372,7 @@ module tsvad_tb;
     if (stall_episodes < 1)
       fail("the output was never held long enough to stall the engine");
     check_counts("after the stall run");
+    check_floor_counts();
   endtask
 
   // malformed frames between good ones
@@ -1286,6 +1459,40 @@ module tsvad_tb;
     write_register(address, 32'h0);
   endtask
 
+  // GAIN_FLOOR holds FLOOR[14:0] alone, and bits 31:15 read 0
+  task automatic check_floor_register();
+    logic [31:0] writes [8];
+    logic [31:0] update;
+    logic [3:0]  strobe;
+    logic [14:0] floor;
+    writes = '{32'h0000_7FFF, 32'h0000_8000, ALL, 32'hFFFF_8000, 32'h0000_0001, 32'hFFFF_0CCD, $urandom, 32'h0};
+    foreach (writes[i]) begin
+      write_register(GAIN_FLOOR, writes[i]);
+      expect_register(GAIN_FLOOR, writes[i] & FLOOR_MASK, ALL, $sformatf("GAIN_FLOOR after a write of 0x%08h", writes[i]));
+    end
+
+    // Each strobe alone, then random ones. In the first five writes every byte differs
+    // from the register, and bit 15 is set.
+    floor = 15'h5A3C;
+    write_register(GAIN_FLOOR, {17'h0, floor});
+    for (int i = 0; i < 12; i++) begin
+      update = $urandom;
+      if (i < 5) begin
+        update[15:0] = {1'b1, ~floor};
+        update[31:16] = update[15:0];
+      end
+      strobe = i < 4 ? 4'b0001 << i : i == 4 ? 4'b0000 : 4'($urandom);
+      write_register(GAIN_FLOOR, update, strobe);
+      if (strobe[0])
+        floor[7:0] = update[7:0];
+      if (strobe[1])
+        floor[14:8] = update[14:8];
+      expect_register(GAIN_FLOOR, {17'h0, floor}, ALL,
+                      $sformatf("GAIN_FLOOR after a write of 0x%08h with strobe %04b", update, strobe));
+    end
+    write_floor(32'h0);
+  endtask
+
   task automatic wait_busy(input string label);
     logic [31:0] status;
     for (int i = 0; i < 200; i++) begin
@@ -1301,7 +1508,7 @@ module tsvad_tb;
 
   // register map before the memories are loaded
   task automatic test_register_map();
-    logic [15:0]  unlisted [14] = '{16'h0018, 16'h001C, 16'h0054, 16'h0058, 16'h007C, 16'h0094, 16'h00FC,
+    logic [15:0]  unlisted [14] = '{16'h0060, 16'h001C, 16'h0054, 16'h0058, 16'h007C, 16'h0094, 16'h00FC,
                                     16'h0100, 16'h0400, 16'h1000, 16'h1020, 16'h4014, 16'h8000, 16'hFFFC};
     access_t      result;
     logic [31:0]  data;
@@ -1313,6 +1520,7 @@ module tsvad_tb;
     expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE reset value");
     expect_register(FRAME_COUNT, 32'h0, ALL, "FRAME_COUNT after reset");
     expect_register(ENROLL_VALID, 32'h0, ALL, "ENROLL_VALID reset value");
+    expect_register(GAIN_FLOOR, 32'h0, ALL, "GAIN_FLOOR reset value");
     for (int n = 0; n < 13; n++)
       expect_register(SCALE_0 + 16'(4*n), 32'h0, SCALE_MASK, $sformatf("SCALE_%0d reset value", n));
     for (int k = 0; k < 4; k++)
@@ -1335,6 +1543,7 @@ module tsvad_tb;
     check_strobes(SCALE_0 + 16'(4*$urandom_range(12)), SCALE_MASK);
     check_strobes(WIN_DATA_0 + 16'(4*$urandom_range(3)), ALL);
     staged_known = 1'b0;
+    check_floor_register();
 
     // addr[1:0] is ignored
     data = $urandom & SCALE_MASK;
@@ -1343,6 +1552,7 @@ module tsvad_tb;
 
     // unlisted offsets, read-only registers
     write_register(ENROLL_VALID, 32'h5A5A_A5A5);
+    write_register(GAIN_FLOOR, 32'h0000_2D4B);
     foreach (unlisted[i]) begin
       axil_read_access(unlisted[i], result);
       if (!result.completed || result.response !== SLVERR || result.data !== 32'h0)
@@ -1351,6 +1561,8 @@ module tsvad_tb;
       expect_write_error(unlisted[i], ALL, 4'hF, "unlisted offset");
     end
     expect_register(ENROLL_VALID, 32'h5A5A_A5A5, ALL, "ENROLL_VALID after writes to unlisted offsets");
+    expect_register(GAIN_FLOOR, 32'h0000_2D4B, ALL, "GAIN_FLOOR after writes to unlisted offsets");
+    write_floor(32'h0);
     expect_register(SCALE_0, data, SCALE_MASK, "SCALE_0 after writes to unlisted offsets");
     expect_register(CTRL, 32'h0, 32'h1, "CTRL after writes to unlisted offsets");
     expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after writes to unlisted offsets");
@@ -1510,6 +1722,7 @@ module tsvad_tb;
     for (int n = 0; n < 13; n++)
       write_register(SCALE_0 + 16'(4*n), $urandom);
     write_register(ENROLL_VALID, ~register_image[13]);
+    write_floor($urandom);
     wait_frames_out(next_frame, FRAME_TIMEOUT);
     check_counts("after registers were rewritten during a frame");
     program_registers();
@@ -1520,6 +1733,42 @@ module tsvad_tb;
 
     // an IRQ_STATUS clear in the cycle of its event
     irq_clear_sweep();
+  endtask
+
+  // GAIN_FLOOR on computed frames. The first six frames of the case alternate band 63
+  // between 1 and 32,767, so floors 1, 2 and 0x7FFF meet a gain at their own value.
+  task automatic test_floor();
+    logic [31:0] fixed [6] = '{32'h0000_0001, 32'h0000_8000, 32'h0000_7FFF, 32'h0000_0002, 32'hFFFF_8CCD, ALL};
+    logic [14:0] pairs [4][2] = '{'{15'h0, 15'h7FFF}, '{15'h7FFF, 15'h0}, '{15'd3277, 15'd20000}, '{15'd24000, 15'd1}};
+    int          computed;
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    pulse_resets(CORE_RESET_CYCLES, 0, 0);
+    foreach (fixed[i]) begin
+      write_floor(fixed[i]);
+      queue_frame();
+      wait_frames_out(next_frame, FRAME_TIMEOUT);
+    end
+
+    // Frames N and N+1 queued together, and the floor written early in frame N. N+1
+    // starts while N's last gains are still being computed, and they must keep N's floor.
+    foreach (pairs[i]) begin
+      ensure_frames(2);
+      wait_frames_out(next_frame, FRAME_TIMEOUT);
+      wait_idle(FRAME_TIMEOUT);
+      computed = output_index / OUT_BEATS;
+      write_floor({17'h0, pairs[i][0]});
+      queue_frames(2);
+      wait_busy("frame N of a floor pair");
+      core_wait($urandom_range(100, 400));
+      write_floor({17'h0, pairs[i][1]});
+      set_waiting_floor(next_frame - 1, pairs[i][1], 1'b0);
+      expect_register(STATUS, BUSY | FRAME_READY, BUSY | IDLE | FRAME_READY,
+                      "bench: frame N running and frame N+1 waiting after the floor write");
+      expect_register(FRAME_COUNT, computed, 32'hFFFF, "bench: frame N not finished at the floor write");
+      wait_frames_out(next_frame, 2 * FRAME_TIMEOUT);
+    end
+    check_floor_counts();
   endtask
 
   // Frame A waits in the output FIFO with `left` beats not taken, then frame B runs. With
@@ -1692,6 +1941,7 @@ module tsvad_tb;
       expect_register(IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after cfg_rst_n");
     expect_register(IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after cfg_rst_n");
     expect_register(ENROLL_VALID, 32'h0, ALL, "ENROLL_VALID after cfg_rst_n");
+    expect_register(GAIN_FLOOR, 32'h0, ALL, "GAIN_FLOOR after cfg_rst_n");
     for (int n = 0; n < 13; n++)
       expect_register(SCALE_0 + 16'(4*n), 32'h0, SCALE_MASK, $sformatf("SCALE_%0d after cfg_rst_n", n));
     for (int k = 0; k < 4; k++)
@@ -1705,6 +1955,7 @@ module tsvad_tb;
     expect_register(CTRL, 32'h1, 32'h1, "CTRL kept through rst_n");
     expect_register(IRQ_ENABLE, irq_enable_setting, 32'h3, "IRQ_ENABLE kept through rst_n");
     expect_register(ENROLL_VALID, register_image[13], ALL, "ENROLL_VALID kept through rst_n");
+    expect_register(GAIN_FLOOR, {17'h0, floor_setting}, ALL, "GAIN_FLOOR kept through rst_n");
     for (int n = 0; n < 13; n++)
       expect_register(SCALE_0 + 16'(4*n), register_image[n], SCALE_MASK, $sformatf("SCALE_%0d kept through rst_n", n));
   endtask
@@ -1723,10 +1974,17 @@ module tsvad_tb;
   // rst_n, alone or with cfg_rst_n, at a random point of the traffic
   task automatic core_reset_in_traffic(input int cfg_length);
     logic [31:0] status;
+    logic [14:0] floor;
     ensure_frames(frames_per_restart);
     queue_frames(frames_per_restart);
     random_traffic_state();
     input_gap_percent = 0;
+
+    // A new floor just before the reset. The frames after rst_n must take it from the
+    // register; the frames before may take either floor.
+    floor = 15'($urandom_range(2000, 30000));
+    set_waiting_floor((output_index + OUT_BEATS - 1) / OUT_BEATS, floor, 1'b1);
+    write_floor({17'h0, floor});
     pulse_resets(CORE_RESET_CYCLES, cfg_length, frames_per_restart);
     output_mode = READY_ALWAYS;
     core_wait(3);
@@ -1738,7 +1996,7 @@ module tsvad_tb;
       fail($sformatf("STATUS 0x%08h after rst_n: CORE_RESET or RING_FILL not 0", status));
     if (cfg_length > 0) begin
       expect_reset_values(1'b0);
-      program_registers();
+      reprogram_after_cfg_reset();
     end else begin
       expect_programmed_values();
     end
@@ -1760,7 +2018,7 @@ module tsvad_tb;
     expect_reset_values(1'b0);
     check_no_frame_starts();
     input_gap_percent = 0;
-    program_registers();
+    reprogram_after_cfg_reset();
     wait_frames_out(next_frame, FRAME_TIMEOUT * 3);
   endtask
 
@@ -1792,7 +2050,7 @@ module tsvad_tb;
     output_mode = READY_ALWAYS;
     if (cfg_length > 0) begin
       check_no_frame_starts();
-      program_registers();
+      reprogram_after_cfg_reset();
     end
     wait_frames_out(next_frame, FRAME_TIMEOUT * 4);
   endtask
@@ -1816,6 +2074,7 @@ module tsvad_tb;
         if (!result.completed || result.response !== SLVERR)
           fail($sformatf("window write while rst_n is applied answered %s", response_name(result)));
         expect_register(WIN_CMD, command, WIN_CMD_MASK, "WIN_CMD after SLVERR in rst_n");
+        write_floor({17'h0, 15'($urandom_range(2000, 30000))});
       end
     join
     core_wait(4);
@@ -2088,7 +2347,7 @@ module tsvad_tb;
             fail($sformatf("cfg_rst_n at offset %0d: frame neither finished nor held back", offset));
           expect_register(STATUS, IDLE | FRAME_READY, IDLE | BUSY | FRAME_READY, "STATUS with a frame held back");
         end
-        program_registers();
+        reprogram_after_cfg_reset();
       end
     wait_frames_out(next_frame, FRAME_TIMEOUT);
     $display("cfg_rst_n frame start sweep: %0d of 10 frames held back until ENABLE", held_back);
@@ -2146,15 +2405,17 @@ module tsvad_tb;
     scan_in = '0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
     void'($urandom(seed));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name == "workload" ? "ring" : test_name == "softmax" ? "one_slot" : "workload";
+    floor_per_frame = test_name == "workload";
     void'($value$plusargs("case=%s", case_name));
     load_case(case_name);
     cycle_limit = 300_000 + run_frames * 3000;
     case (test_name)
-      "workload", "softmax", "hop", "malformed": irq_enable_setting = 32'h1;
+      "workload", "softmax", "hop", "malformed", "floor": irq_enable_setting = 32'h1;
       "registers": irq_enable_setting = 32'h0;
       "stall": begin
         irq_enable_setting = 32'h3;
@@ -2165,6 +2426,7 @@ module tsvad_tb;
       "reset_core", "reset_cfg", "reset_both": begin
         irq_enable_setting = 32'h3;
         cycle_limit = 800_000;
+        floor_program = 15'($urandom_range(2000, 30000));
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2195,7 +2457,11 @@ module tsvad_tb;
         test_malformed();
       end
       "stall": test_stall();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_floor();
+      end
+      "floor": test_floor();
       default:
         for (int pass = 0; pass < (test_name == "reset_core" ? 2 : 1); pass++) begin
           core_length = test_name == "reset_cfg" ? 0 : CORE_RESET_CYCLES;
