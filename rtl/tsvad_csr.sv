@@ -84,23 +84,32 @@ module tsvad_csr (
   logic drop_held;
   logic done_seen;
   logic drop_seen;
+  logic [1:0] reset_delay;
+  logic holder_clear;
   logic core_event_clk;
+
+  // An event pulse can still arrive in the first cycle of rst_n, and cfg_clk may need one more core_clk
+  // cycle to see its holder. The holders are therefore cleared only from the third cycle of the reset,
+  // which also gives them a known value at power-up.
+  assign holder_clear = core_rst & reset_delay[1];
 
   tsvad_clock_gate core_event_gate (
     .clk       (core_clk),
-    .enable    (frame_done_pulse | frame_drop_pulse | done_held | drop_held | core_rst),
+    .enable    (frame_done_pulse | frame_drop_pulse | done_held | drop_held | core_rst | (|reset_delay)),
     .scan_en   (scan_en),
     .gated_clk (core_event_clk)
   );
 
-  always_ff @(posedge core_event_clk)
-    if (core_rst) begin
+  always_ff @(posedge core_event_clk) begin
+    reset_delay <= {reset_delay[0], core_rst};
+    if (holder_clear) begin
       done_held <= 1'b0;
       drop_held <= 1'b0;
     end else begin
       done_held <= frame_done_pulse | (done_held & ~done_seen);
       drop_held <= frame_drop_pulse | (drop_held & ~drop_seen);
     end
+  end
 
   // write channel: request register
   logic        write_ready;
