@@ -29,7 +29,8 @@ clock and is high for half a core_clk period. The fabric's AXI4-Lite master
 must be clocked by that divided clock. The constraints and the testbench
 assume this pattern only. ``cfg_clk_en`` has the stream budget of 360 ps, so
 it keeps only 549 ps of the cycle inside the block, and its clock gate sits
-beside the pin at the head of the cfg_clk branch.
+beside the pin at the head of the cfg_clk branch. ``core_clk`` may stop at
+either level outside a reset, and the block keeps its state.
 
 The constraints state cfg_clk as a generated clock on the gate's output with
 edges 1, 2 and 5 of ``core_clk``. Paths between the two clocks are ordinary

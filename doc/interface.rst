@@ -117,9 +117,9 @@ Clocks
 ``cfg_clk`` is ``core_clk`` passed through a clock gate whose enable is
 ``cfg_clk_en``. It therefore rises on every second ``core_clk`` rising edge,
 in the phase of the audio fabric's own divided clock, and is high for half a
-``core_clk`` period. The bench and the SoC drive the AXI4-Lite port from that
-clock. If ``cfg_clk_en`` does not alternate, cfg_clk still runs on the edges
-it selects, but timing is only signed off for the alternating pattern.
+``core_clk`` period. Other patterns are not supported. The bench and the SoC
+drive the AXI4-Lite port from that clock. ``core_clk`` may stop at either
+level outside a reset, and the block keeps its state.
 
 Frame input stream
 ------------------
@@ -199,10 +199,13 @@ Registers
 
 The AXI4-Lite port decodes ``addr[15:2]``; ``addr[1:0]`` is ignored. A read
 returns the register's value at the cfg_clk edge that accepts the read
-address, STATUS and FRAME_COUNT included. Every
-register is 32 bits. Byte strobes apply to every writable register. Writes to
-read-only registers are ignored and answered OKAY. An access to an offset
-that is not listed is answered SLVERR, and a read of it returns 0.
+address, STATUS and FRAME_COUNT included. Every register is 32 bits. Bits
+outside a register's fields read 0, and writes to them are ignored. A WIN_CMD
+write acts on its fields alone. Byte strobes apply to every writable register.
+Writes to read-only registers are ignored and answered OKAY. An access to an
+offset that is not listed is answered SLVERR, and a read of it returns 0.
+With ``bready`` and ``rready`` high, a register access is answered 2 cfg_clk
+cycles after it is accepted, and a window access within 8.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,8 @@ that is not listed is answered SLVERR, and a read of it returns 0.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE: start frames as they arrive.
+     - [0] ENABLE: start frames as they arrive. While it is 0 the input
+       FIFO still takes up to two frames, which start once it is set.
    * - 0x004
      - STATUS
      - RO
@@ -256,8 +260,7 @@ that is not listed is answered SLVERR, and a read of it returns 0.
      - RW
      - 0
      - [14:0] FLOOR, Q1.15 (0 to 32,767): the lowest band gain that leaves
-       the block. [31:15] read 0 and writes to them are ignored, so a write
-       of 0x8000 gives FLOOR 0, which is no floor.
+       the block. A write of 0x8000 gives FLOOR 0, which is no floor.
    * - 0x020 + 4n
      - SCALE_n, n = 0 to 12
      - RW
@@ -278,6 +281,11 @@ that is not listed is answered SLVERR, and a read of it returns 0.
        Bytes whose strobe is low are taken as 0. A write to WIN_CMD starts
        the access, and its write response comes after the access. WIN_CMD
        reads back the last accepted command.
+
+IRQ_STATUS, FRAME_COUNT and RING_FILL show an event within 4 core_clk
+cycles. A computed frame counts when its last output beat enters the output
+FIFO (for RING_FILL, at its start), and a malformed frame when its tlast is
+taken.
 
 Requantization steps
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +323,11 @@ Requantization steps
 
 The scales, GAIN_FLOOR and ENROLL_VALID are copied into the core at the
 start of each frame, and the frame uses that copy throughout, its last gains
-included. A change takes effect at the next frame to start.
+included. A change takes effect at the next frame to start. A frame starts
+two core_clk cycles after its last beat is taken when ENABLE is 1 and no
+frame is being computed. Otherwise it starts when ENABLE is set or, behind
+another frame, when that frame begins its output tail, 52 core_clk cycles
+before that frame's presence beat enters the output FIFO if nothing stalls.
 
 Memory window
 -------------
@@ -359,13 +371,14 @@ specification, section "Memory map".
 
 A window access is accepted only while CTRL.ENABLE is 0, STATUS.IDLE is 1 and
 ``rst_n`` is not being applied. Otherwise, and for MEM above 9, WIN_CMD is
-answered SLVERR and no SRAM and no WIN_DATA register changes. An accepted
+answered SLVERR and no SRAM, WIN_DATA or WIN_CMD register changes. An accepted
 access is answered OKAY once the row has been written, or has been copied
 into WIN_DATA.
 
 The engine writes the recent-frame keys and values (slots 32 to 127) itself.
-Software writes only the enrollment slots 0 to 31 of K and V, and all of W0,
-W1 and W2.
+Software writes the enrollment slots 0 to 31 of K and V, and all of W0, W1
+and W2. Software must not write rows 64 to 255 of K and V, which the window
+does not refuse.
 
 Where requests meet
 -------------------
@@ -408,9 +421,13 @@ Where requests meet
        lost); ``s_axis_tready`` and ``m_axis_tvalid`` are low from the next
        cycle until reset ends; the GRU state, the ring fill and the frame
        counters return to 0. The registers, GAIN_FLOOR among them, the SRAM
-       contents and the enrollment slots are kept. The next frame takes
-       its copy of the scales and the floor at its own start. A frame whose output was being sent is cut
-       off, and its remaining beats are not sent.
+       contents and the enrollment slots are kept, and IRQ_STATUS records
+       every frame-done and frame-dropped event up to and including that
+       edge. The next frame takes its copy of the scales and the floor at
+       its own start. A frame whose output was being sent is cut off, and
+       its remaining beats are not sent.
+   * - WIN_DATA read while a window read is in progress
+     - The old or the new word. The four words change at one cfg_clk edge.
    * - ``rst_n`` during a window access
      - The access is answered SLVERR. A write leaves its row wholly old or
        wholly new; software writes it again. A read leaves WIN_DATA as it
@@ -419,11 +436,12 @@ Where requests meet
      - Every register returns to its reset value, ``irq`` goes low, the
        AXI4-Lite port accepts nothing and drops any response not yet taken.
        A frame in progress finishes with the scales and the floor copied at
-       its start, and no new frame starts, since ENABLE is 0.
-   * - ``cfg_rst_n`` during a window write
+       its start, and no new frame starts, since ENABLE is 0. Frame-done and
+       frame-dropped events while it is applied are not recorded.
+   * - ``cfg_rst_n`` during a window access
      - The core took the address and the whole row with the request, so the
        row ends wholly old (if the request had not reached the core) or
-       wholly new. The response is dropped.
+       wholly new. The response is dropped. A read leaves WIN_DATA at 0.
    * - Both resets together
      - Both of the above.
    * - First access after a reset ends
