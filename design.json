@@ -60,7 +60,8 @@
       "+test=reset_cfg +seed=7",
       "+test=softmax +case=one_slot",
       "+test=softmax +case=dominant",
-      "+test=registers +seed=17"
+      "+test=registers +seed=17",
+      "+test=reset_events"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2395,6 +2395,184 @@ module tsvad_tb;
     check_counts("after the reset sweeps");
   endtask
 
+  // IRQ_STATUS events just before rst_n. An event up to and including the first edge that
+  // samples rst_n low must be recorded in either cfg_clk phase, since the block holds it
+  // as a level until the cfg_clk side has taken it.
+  localparam int EVENT_LAST_OFFSET = 4;
+  localparam int DONE_FIRST_OFFSET = -4;
+
+  function automatic string phase_name(input bit on_cfg_edge);
+    return on_cfg_edge ? "on a cfg_clk edge" : "between cfg_clk edges";
+  endfunction
+
+  task automatic clear_events(input string label);
+    write_register(IRQ_STATUS, 32'h3);
+    expect_register(IRQ_STATUS, 32'h0, 32'h3, label);
+    if (irq)
+      fail($sformatf("%s: irq high with IRQ_STATUS clear", label));
+  endtask
+
+  // A malformed frame dropped at edge E, the edge that takes its tlast, and rst_n first
+  // sampled low at E to E + 4, with E on a cfg_clk edge and between them.
+  task automatic dropped_reset_sweep(input int beats);
+    int unsigned drop_cycle;
+    bit          cfg_edge_parity;
+    bit          on_cfg_edge;
+    bit          phases_seen [2];
+    string       offsets_set [2];
+    string       label;
+    logic [31:0] status;
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    irq_enable_setting = 32'h2;
+    write_register(IRQ_ENABLE, irq_enable_setting);
+    phases_seen = '{1'b0, 1'b0};
+    offsets_set = '{"", ""};
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset <= EVENT_LAST_OFFSET; offset++) begin
+        clear_events($sformatf("before a %0d-beat frame", beats));
+        cfg_tick();
+        cfg_edge_parity = cycle[0];
+        core_wait(phase);
+
+        // Queued between a rising and a falling edge, so that the input process presents
+        // the first beat at the next falling edge whichever process runs first there. The
+        // input FIFO is empty, so the beats are then taken at consecutive edges.
+        @(posedge core_clk);
+        queue_malformed(beats);
+        core_tick();
+        drop_cycle = cycle + beats;
+        on_cfg_edge = drop_cycle[0] == cfg_edge_parity;
+        phases_seen[on_cfg_edge] = 1'b1;
+        label = $sformatf("%0d-beat frame dropped %s, rst_n first sampled low %0d edges later",
+                          beats, phase_name(on_cfg_edge), offset);
+
+        while (cycle < drop_cycle + offset - 1)
+          core_tick();
+        pulse_resets(CORE_RESET_CYCLES, 0, 0);
+        if (input_last_cycle != drop_cycle)
+          fail($sformatf("bench: %s: tlast taken at cycle %0d, expected %0d", label, input_last_cycle, drop_cycle));
+
+        // IRQ_STATUS after the reset
+        core_wait(40);
+        read_register(IRQ_STATUS, status);
+        if (status[1:0] !== 2'b10)
+          fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected FRAME_DROPPED alone", label, status));
+        if (irq !== status[1])
+          fail($sformatf("%s: irq %0d with FRAME_DROPPED %0d and enabled", label, irq, status[1]));
+        if (status[1])
+          offsets_set[on_cfg_edge] = {offsets_set[on_cfg_edge], $sformatf(" %0d", offset)};
+      end
+
+    for (int edge_kind = 1; edge_kind >= 0; edge_kind--)
+      $display("FRAME_DROPPED rst_n sweep, %0d-beat frame dropped %s: set at offsets%s", beats,
+               phase_name(edge_kind[0]), offsets_set[edge_kind] == "" ? " none" : offsets_set[edge_kind]);
+    if (!phases_seen[0] || !phases_seen[1])
+      fail($sformatf("bench: the %0d-beat drops did not fall in both cfg_clk phases", beats));
+  endtask
+
+  // rst_n first sampled low from 4 edges before to 4 edges after edge T, at which the
+  // presence beat is taken. T comes from a calibration frame in each phase, as the timing
+  // is fixed with the input always valid and the output always ready. The beat enters the
+  // output FIFO at an edge that the ports do not show, so before T either outcome is
+  // allowed, as long as both phases agree and the bit once set stays set at later offsets.
+  task automatic done_reset_sweep();
+    int unsigned done_delay [2];
+    int unsigned done_cycle;
+    bit          cfg_edge_parity;
+    bit          on_cfg_edge [2];
+    bit          done_set [2][DONE_FIRST_OFFSET:EVENT_LAST_OFFSET];
+    string       offsets_set;
+    string       label;
+    logic [31:0] status;
+    output_mode = READY_ALWAYS;
+    input_gap_percent = 0;
+    irq_enable_setting = 32'h1;
+    write_register(IRQ_ENABLE, irq_enable_setting);
+
+    for (int phase = 0; phase < 2; phase++) begin
+
+      // calibration frame
+      pulse_resets(CORE_RESET_CYCLES, 0, 0);
+      clear_events("before the calibration frame");
+      cfg_tick();
+      cfg_edge_parity = cycle[0];
+      core_wait(phase);
+      queue_frame();
+      wait_frames_out(1, FRAME_TIMEOUT);
+      done_delay[phase] = frame_done_cycle[0] - input_last_cycle;
+      on_cfg_edge[phase] = frame_done_cycle[0][0] == cfg_edge_parity;
+      core_wait(40);
+      expect_register(IRQ_STATUS, 32'h1, 32'h3, "FRAME_DONE after the calibration frame");
+      if (!irq)
+        fail("irq low after the calibration frame with FRAME_DONE enabled");
+      pulse_resets(CORE_RESET_CYCLES, 0, 0);
+
+      for (int offset = DONE_FIRST_OFFSET; offset <= EVENT_LAST_OFFSET; offset++) begin
+        label = $sformatf("presence beat taken %s, rst_n first sampled low at offset %0d",
+                          phase_name(on_cfg_edge[phase]), offset);
+        clear_events(label);
+        cfg_tick();
+        cfg_edge_parity = cycle[0];
+        core_wait(phase);
+        frame_done_cycle[0] = 0;
+        queue_frame();
+        wait_input_sent(1000);
+        done_cycle = input_last_cycle + done_delay[phase];
+        if ((done_cycle[0] == cfg_edge_parity) != on_cfg_edge[phase])
+          fail($sformatf("bench: %s: T at cycle %0d moved to the other phase", label, done_cycle));
+
+        while (cycle < done_cycle + offset - 1)
+          core_tick();
+        pulse_resets(CORE_RESET_CYCLES, 0, 0);
+        if ((frame_done_cycle[0] == done_cycle) != (offset >= 0))
+          fail($sformatf("bench: %s: presence beat taken at cycle %0d, calibrated T %0d",
+                         label, frame_done_cycle[0], done_cycle));
+
+        // IRQ_STATUS after the reset
+        core_wait(40);
+        read_register(IRQ_STATUS, status);
+        done_set[phase][offset] = status[0];
+        if (status[1])
+          fail($sformatf("%s: FRAME_DROPPED set, IRQ_STATUS 0x%08h", label, status));
+        if (irq !== status[0])
+          fail($sformatf("%s: irq %0d with FRAME_DONE %0d and enabled", label, irq, status[0]));
+        if (offset >= 0 && !status[0])
+          fail($sformatf("%s: FRAME_DONE lost, IRQ_STATUS 0x%08h", label, status));
+      end
+    end
+
+    // phases and order
+    for (int offset = DONE_FIRST_OFFSET; offset <= EVENT_LAST_OFFSET; offset++) begin
+      if (done_set[0][offset] != done_set[1][offset])
+        fail($sformatf("FRAME_DONE with rst_n first sampled low at offset %0d: %0d with T %s, %0d with T %s",
+                       offset, done_set[0][offset], phase_name(on_cfg_edge[0]),
+                       done_set[1][offset], phase_name(on_cfg_edge[1])));
+      for (int phase = 0; phase < 2; phase++)
+        if (offset > DONE_FIRST_OFFSET && done_set[phase][offset - 1] && !done_set[phase][offset])
+          fail($sformatf("FRAME_DONE with T %s: set at offset %0d but not at %0d",
+                         phase_name(on_cfg_edge[phase]), offset - 1, offset));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      offsets_set = "";
+      for (int offset = DONE_FIRST_OFFSET; offset <= EVENT_LAST_OFFSET; offset++)
+        if (done_set[phase][offset])
+          offsets_set = {offsets_set, $sformatf(" %0d", offset)};
+      $display("FRAME_DONE rst_n sweep, T %s (%0d cycles after the last input beat): set at offsets%s",
+               phase_name(on_cfg_edge[phase]), done_delay[phase], offsets_set == "" ? " none" : offsets_set);
+    end
+    if (on_cfg_edge[0] == on_cfg_edge[1])
+      fail("bench: both FRAME_DONE calibrations put T in the same cfg_clk phase");
+  endtask
+
+  task automatic test_reset_events();
+    dropped_reset_sweep(2);
+    dropped_reset_sweep(10);
+    done_reset_sweep();
+    check_counts("after the event sweeps");
+  endtask
+
   initial begin
     int seed;
     int core_length;
@@ -2423,6 +2601,7 @@ module tsvad_tb;
         input_gap_percent = 40;
         cycle_limit = 800_000;
       end
+      "reset_events": irq_enable_setting = 32'h2;
       "reset_core", "reset_cfg", "reset_both": begin
         irq_enable_setting = 32'h3;
         cycle_limit = 800_000;
@@ -2462,6 +2641,7 @@ module tsvad_tb;
         test_floor();
       end
       "floor": test_floor();
+      "reset_events": test_reset_events();
       default:
         for (int pass = 0; pass < (test_name == "reset_core" ? 2 : 1); pass++) begin
           core_length = test_name == "reset_cfg" ? 0 : CORE_RESET_CYCLES;
