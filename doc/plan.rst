@@ -168,7 +168,7 @@ of full gain. The presence is never clamped.
 
 The clamp sits on the GRU output after the beat register, where a beat of
 four gains goes to the output FIFO. Ahead of the beat register, where a gain
-leaves the sigmoid, the release has 131 ps of slack at the slow corner, too
+leaves the sigmoid, release 1.0 had 131 ps of slack at the slow corner, too
 little for a 15-bit comparison and a multiplexer, while the path from the
 beat register to the FIFO has more than 390 ps. Each of the four lanes has
 its own comparison and multiplexer, and the presence beat, marked by the
@@ -374,7 +374,10 @@ Clocks and resets
 clock gate enabled by ``cfg_clk_en``, so both clocks are one tree and paths
 between them are ordinary timed paths with no exception. Events from
 core_clk to cfg_clk (frame done, frame dropped, window done) are held as
-levels until the cfg_clk side acknowledges them. Clock gates are used for
+levels until the cfg_clk side acknowledges them. The frame-event holders
+are cleared by ``rst_n`` only from its third cycle, because an event can
+still arrive in its first cycle and cfg_clk may need one more core_clk cycle
+to see it. Clock gates are used for
 every lane and register group; in shift mode ``scan_en`` opens them all.
 
 Each reset port is captured by a register beside its pin, and that register
