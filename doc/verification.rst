@@ -87,6 +87,7 @@ Each run is one entry of ``plusargs`` in ``design.json``:
    +test=softmax +case=one_slot
    +test=softmax +case=dominant
    +test=registers +seed=17
+   +test=reset_events
 
 ``+case`` picks the case in ``tests/cases/`` (ring for ``workload``,
 workload for the others) and ``+frames`` runs only the first frames of it.
@@ -177,9 +178,15 @@ otherwise.
        FRAME_DONE cleared in each cycle around its event. Then GAIN_FLOOR
        (see "Gain floor").
      - S1, S2, S3; E1, E3
+   * - ``reset_events``
+     - ``rst_n`` first sampled low at each edge from a frame drop to four
+       edges after it, and from four edges before to four edges after the
+       edge that takes the presence beat, in both ``cfg_clk`` phases. See
+       "Events at rst_n".
+     - interrupt events
 
-Together the eight runs take 22 s to 33 s in the sign-off build, depending
-on the load of the machine. Each run
+Together the nine runs took 30.6 s in the sign-off bench check of commit
+a82218f, with a layout run beside it. Each run
 spends about 75 us of simulated time loading the memories, since every
 AXI4-Lite write takes four ``cfg_clk`` cycles and a row takes five writes.
 The load is most of the time of the short runs, so related checks share a
@@ -243,7 +250,7 @@ a check:
    * - IRQ_STATUS bit cleared in the cycle its event occurs
      - ``registers``
    * - ``rst_n`` asserted, during a window access
-     - ``reset_core``
+     - ``reset_core``, ``reset_events``
    * - ``cfg_rst_n`` asserted, during a window write
      - ``reset_cfg``, ``reset_core``
    * - Both resets together
@@ -267,7 +274,49 @@ outcome and checks only what must hold:
   output FIFO must let the frame end. With more, the frame may stall on its
   last beats; the window must then refuse access until it ends.
 - Once a frame's last beat has left the block, a following ``rst_n`` must
-  not lose its FRAME_DONE.
+  not lose its FRAME_DONE. Whether a frame whose presence beat is still in
+  the output FIFO counts as done is not seen at the ports, so there the
+  bench requires only that both ``cfg_clk`` phases agree and that a later
+  reset never loses a bit that an earlier one kept.
+
+Events at rst_n
+---------------
+
+IRQ_STATUS must record every frame-done and frame-dropped event up to and
+including the first edge that samples ``rst_n`` low, in either ``cfg_clk``
+phase. The run ``reset_events`` drops a 2-beat frame and a 10-beat frame
+(tlast late) with the input FIFO empty, so the edge that takes the tlast is
+known in advance, and samples ``rst_n`` low first at that edge and at each
+of the four after it. For FRAME_DONE a calibration frame in each phase gives
+the edge T that takes the presence beat, and the reset is then first
+sampled at T - 4 to T + 4. Each reset is 8 cycles long, and 40 cycles after
+it IRQ_STATUS and ``irq`` are checked, with IRQ_ENABLE set for the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sweep
+     - Holders cleared at the first reset edge (commit 277afbb)
+     - From the third reset cycle (commit f7b4550)
+   * - FRAME_DROPPED, 2 or 10 beats, drop on a ``cfg_clk`` edge
+     - lost at offset 0, set at 1 to 4
+     - set at 0 to 4
+   * - FRAME_DROPPED, 2 or 10 beats, drop between ``cfg_clk`` edges
+     - lost at 0 and 1, set at 2 to 4
+     - set at 0 to 4
+   * - FRAME_DONE, T on a ``cfg_clk`` edge
+     - set at 1 to 4, lost at 0
+     - set at -1 to 4
+   * - FRAME_DONE, T between ``cfg_clk`` edges
+     - set at 0 to 4
+     - set at -1 to 4
+
+On the older holders the run ends BENCH FAIL with 8 failed checks, while
+``reset_core``, ``reset_cfg``, ``registers`` and ``hop`` pass on them. The
+run passes on the current RTL with seeds 1, 2 and 3. It checks ``irq`` only
+40 cycles after the reset, uses only the minimum ``rst_n`` length without
+``cfg_rst_n``, and keeps the output always ready.
 
 Results and open points
 -----------------------
