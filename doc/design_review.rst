@@ -264,6 +264,11 @@ from the ECO's sign-off and own checks on run r13's database, and for E2
 on run r17's, the clean ``make signoff`` that signed release 1.1 off
 (run record "Release 1.1: the gain floor ECO, placed for timing").
 
+Release 1.1.1 lays the same function out anew with the release flow, so
+E2, E4 and E5, which concern the ECO, apply to release 1.1 only. E1 and E3
+stay covered by the bench runs named below, which are part of release
+1.1.1's bench and pass in run r19's sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 30 21

@@ -3,17 +3,16 @@ Integration notes
 
 Challis-TSVAD is a flat hard block of 282.366 x 187.920 um, placed once per
 chip beside the DSP cluster. It holds ten fakeram_256x128 SRAMs and about
-94,000 standard cells (94,184 in run r9) and runs on the cluster's 1.1 GHz
+95,000 standard cells (95,283 in run r19) and runs on the cluster's 1.1 GHz
 clock. These notes give what the chip around it must provide and what it
 can rely on. What is seen at the ports and registers is specified in
 *Challis-TSVAD interface*.
 
-The layout figures in these notes come from run r9 (run record "SRAM band
-kept empty, routed"), which ran the flow of commit 882bb41 with the ECO of
-commit 41882b6 at 8 threads. Run r10, the clean run of Release 1.0 (commit
-029be44, run record "Release 1.0: the clean run"), repeated run r9's
-database and every sign-off figure, so the figures hold for the release.
-The hand-off views in ``views/`` equal those that run r10 built.
+These notes are for release 1.1.1. Its layout figures come from run r19, the
+clean ``make signoff`` of commit 111ec18 (run record "Release 1.1.1:
+interrupt events at rst_n, laid out anew"), which repeated the database of
+run r18, built in steps. The hand-off views in ``views/`` equal those that
+run r19 built.
 
 Clocks
 ------
@@ -50,30 +49,30 @@ balance the clock of its own launching and capturing registers against
      - FF
      - Run
    * - ``core_clk`` mean arrival at the registers
-     - 303.7 ps
-     - 224.4 ps
-     - 180.7 ps
-     - r9, sign-off clocks
+     - 302.3 ps
+     - 224.0 ps
+     - 180.9 ps
+     - r19, sign-off clocks
    * - cfg_clk mean arrival at the registers
-     - 319.6 ps
-     - 234.9 ps
-     - 188.4 ps
-     - r9, sign-off clocks
+     - 319.2 ps
+     - 235.4 ps
+     - 189.3 ps
+     - r19, sign-off clocks
    * - ``core_clk`` insertion over every sink
-     - 302.8 to 361.0 ps
+     - 303.1 to 362.8 ps
      -
-     - 178.6 to 217.4 ps
-     - r9, ``make clock_tree``
+     - 179.0 to 223.5 ps
+     - r19, ``make clock_tree``
    * - skew at the 192 core_clk port registers (limit 45.5 ps)
-     - 13.7 ps
-     - 11.2 ps
-     - 9.8 ps
-     - r9, sign-off clocks
+     - 16.0 ps
+     - 15.9 ps
+     - 15.1 ps
+     - r19, sign-off clocks
    * - skew at the 106 cfg_clk port registers (limit 90.9 ps)
-     - 9.4 ps
-     - 7.3 ps
-     - 6.8 ps
-     - r9, sign-off clocks
+     - 8.6 ps
+     - 7.7 ps
+     - 7.2 ps
+     - r19, sign-off clocks
 
 Resets
 ------
@@ -129,37 +128,39 @@ arrival.
      - Clock
      - Input delay
      - Output delay
-     - Worst setup slack at SS (run r9)
+     - Worst setup slack at SS (run r19)
    * - ``s_axis_*``, ``m_axis_*``, ``rst_n``, ``cfg_clk_en``
      - south
      - core_clk
      - 360 ps
      - 400 ps
-     - inputs +44.0 ps, outputs +83.1 ps
+     - inputs +39.9 ps, outputs +132.0 ps
    * - ``s_axil_*``, ``irq``, ``cfg_rst_n``
      - west
      - cfg_clk
      - 1,000 ps
      - 900 ps
-     - inputs +392.4 ps, outputs +520.5 ps
+     - inputs +382.6 ps, outputs +344.6 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - core_clk
      - 360 ps
      - 400 ps
-     - inputs +247.7 ps, outputs +229.8 ps
+     - inputs +258.3 ps, outputs +223.3 ps
    * - ``scan_en``
      - south
      - core_clk
      - 100 ps
      -
-     - +4,153.5 ps in the shift mode
+     - +4,198.6 ps in the shift mode
 
-The slack column was read with OpenROAD on run r9's final database with its
-ECO parasitics and the sign-off constraints, in the functional mode and, for
-``scan_en``, in the shift mode. The sign-off of run r9 met setup (+20.6 ps
-at SS) and hold (+10.0 ps at FF) over every path, the ports included, and
-its worst output hold is +49.3 ps at FF.
+The slack column was read with OpenROAD on the final database with its ECO
+parasitics and the sign-off constraints, in the functional mode (run r18,
+whose database run r19 repeated), and for ``scan_en`` by sign-off in the
+shift mode. The worst control port output is a ready, whose path starts at
+the registered ``cfg_rst_n`` and its wide fanout. The sign-off of run r19
+met setup (+23.8 ps at SS) and hold (+10.0 ps at FF) over every path, the
+ports included, and the worst output hold is +41.3 ps at FF.
 
 Scan
 ----
@@ -183,17 +184,17 @@ and a chain of odd length returns its input inverted.
    :header-rows: 1
 
    * - Chain
-     - Length (run r9)
+     - Length (run r19)
      - Returns its input
-   * - 0, 1, 3, 4, 6
-     - 1,986
+   * - 0, 1, 2, 4, 5, 6
+     - 1,992
      - as shifted in
-   * - 2, 5, 7
-     - 1,987
+   * - 3, 7
+     - 1,993
      - inverted
 
 The scan shift simulation (``make scan_shift``) traced these chains in run
-r9's final database, 15,891 flip-flops in all, and shifted 3,032 bits
+r19's final database, 15,938 flip-flops in all, and shifted 3,032 bits
 through every chain with none wrong.
 
 Power grid and IR drop
@@ -220,13 +221,13 @@ assumes an ideal supply on all 26.
      - 1.6 um
      - 21.6 um
      - 1.071 to 186.849 um
-     - r9, database and LEF
+     - r19, database and LEF
    * - VDD
      - 7.880 + 21.6 k to 9.480 + 21.6 k um
      - 1.6 um
      - 21.6 um
      - 1.071 to 186.849 um
-     - r9, database and LEF
+     - r19, database and LEF
 
 The static IR drop limit is 2% per rail. Drops at the two levels add, so the
 2% is shared between the block and the top, and the top's grid may drop at
@@ -243,22 +244,22 @@ drop at 0.70 V (TT) with the block's workload power of 73.84 mW, about
      - Left for the top at the pins
      - Run
    * - VDD
-     - 1.00% (7.00 mV)
+     - 1.00% (7.02 mV)
      - 2% (14.0 mV)
      - 1.00% (7.0 mV)
-     - r9, sign-off ir
+     - r19, sign-off ir
    * - VSS
-     - 0.96% (6.75 mV)
+     - 0.97% (6.76 mV)
      - 2% (14.0 mV)
-     - 1.04% (7.2 mV)
-     - r9, sign-off ir
+     - 1.03% (7.2 mV)
+     - r19, sign-off ir
 
 Reserved M7 tracks
 ------------------
 
 Every third M7 track over the block is kept empty for the audio-fabric buses
 that cross it. The tracks lie at x = 0.016 + 0.192 k um from the die origin,
-k = 0 to 1,470, and run the full height of the die. In run r9 none of the
+k = 0 to 1,470, and run the full height of the die. In run r19 none of the
 1,471 tracks carries any metal of the block, and no signal of the block runs
 above M7 (``make m7_tracks``). The block's own M7 signal wires and supply
 risers use the tracks between them and keep the minimum spacing to them.
@@ -277,8 +278,9 @@ to M9 is the block's.
 
 The pin sides and layers are fixed by the floorplan: the south edge faces
 the DSP cluster and the west edge the audio fabric. Each group is placed
-within its span along its edge, and the pin placer may move pins inside the
-span from one run to the next.
+within its span along its edge. The pin placer may move pins inside the
+span from one netlist to the next, but in release 1.1.1 every pin lies
+where release 1.0 has it, and the abstract equals release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +288,7 @@ span from one run to the next.
    * - Pins
      - Edge, layer
      - Allowed span
-     - Pin centres in run r9
+     - Pin centres in releases 1.0 and 1.1.1
    * - ``scan_in[7:0]``
      - south, M5
      - 5% to 15% of the width
@@ -340,23 +342,23 @@ netlist with the shift constraints. Their limits are these:
   may give these paths a multicycle of 2 for setup and 1 for hold, counted
   in core_clk (``-end`` towards the block, ``-start`` from it), because
   ``cfg_clk_en`` is the divider of the fabric's clock. The committed models
-  were written so on run r9's final database (409 arcs, against 225
-  before, when these pins had none). In a small top read by ``sta`` at SS,
-  with ideal clocks, one fabric register on a divide-by-2 clock of
-  ``core_clk`` driving ``s_axil_awvalid`` and another capturing
-  ``s_axil_awready``, both paths were timed against the model's arcs at one
-  core_clk period, +587.8 ps in and +708.3 ps out. No other top-level use
-  of the models was tried.
+  are written so (411 arcs). In a small top read by ``sta`` at SS, with
+  ideal clocks, one fabric register on a divide-by-2 clock of ``core_clk``
+  driving ``s_axil_awvalid`` and another capturing ``s_axil_awready``, both
+  paths were timed against release 1.0's models (run r9) at one core_clk
+  period, +587.8 ps in and +708.3 ps out. That top was not read again with
+  release 1.1.1's models, and no other top-level use of the models was
+  tried.
 
 Power
 -----
 
 On the sustained workload (bench run ``workload``, frames back to back at
-1,462 cycles each) the sign-off counts 73.84 mW at TT (run r9). Of this,
-51.30 mW is in the ten SRAMs: 31.30 mW from the fakeram Liberty, which is
+1,462 cycles each) the sign-off counts 74.07 mW at TT (run r19). Of this,
+51.29 mW is in the ten SRAMs: 31.29 mW from the fakeram Liberty, which is
 typical only, and 20 mW that the sign-off adds, 2 mW for each SRAM on top of
-its Liberty power. The logic takes the other 22.54 mW, of which 8.09 mW is
-in the clock network. Leakage is 1.38 mW, and 1.29 mW of it comes from the
+its Liberty power. The logic takes the other 22.78 mW, of which 8.21 mW is
+in the clock network. Leakage is 1.39 mW, and 1.29 mW of it comes from the
 SRAMs' Liberty. The activity comes from a run without cell delays, so glitch
 power is left out. The block runs each hop in a burst of about 1.3 us and
 then idles behind its enable, and its idle power between hops has not been
@@ -387,7 +389,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the final
 database. Some of them are also kept in ``views/``, where sign-off checks
-that they equal the ones just built. Those in ``views/`` equal run r10's.
+that they equal the ones just built. Those in ``views/`` equal run r19's.
 
 .. list-table::
    :header-rows: 1
@@ -397,20 +399,20 @@ that they equal the ones just built. Those in ``views/`` equal run r10's.
      - State
    * - layout
      - ``challis_tsvad.gds``
-     - run r9: sign-off DRC (on 111 of the die's 551 windows) and LVS (traced
-       metal, since the kit has no LVS deck) pass
+     - run r19: sign-off DRC (on 111 of the die's 551 windows) and LVS (traced metal, since the kit
+       has no LVS deck) pass
    * - abstract
      - ``challis_tsvad.lef``
      - see below
    * - timing models, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - ``challis_tsvad_ss.lib``, ``challis_tsvad_ff.lib``
-     - run r9, with the limits given above
+     - run r19, with the limits given above
    * - scan-inserted netlist
      - ``challis_tsvad.v``
-     - run r9, without filler and tap cells
+     - run r19, without filler and tap cells
    * - parasitics, SS and FF
      - ``challis_tsvad_ss.spef``, ``challis_tsvad_ff.spef``
-     - run r9, one RC set
+     - run r19, one RC set
    * - constraints, functional and shift
      - ``challis_tsvad_func.sdc``, ``challis_tsvad_shift.sdc``
      - see below
@@ -424,7 +426,7 @@ On M7 each track is obstructed by one minimum-width wire, except the 1,471
 reserved tracks, so a top router sees only the reserved tracks and the pins
 free over the block. The view script finds the tracks from the database's
 M7 track grid and the reserved pitch, and the own check ``make lef_tracks``
-reads the written abstract back: on run r9's views it found all
+reads the written abstract back: on run r18's views it found all
 1,471 reserved tracks open, the other 2,941 tracks obstructed, and all 270
 signal pins and both supply pins present. It was seen to fail on a planted
 obstruction over a reserved track, an open ordinary track and a missing VDD
@@ -436,58 +438,28 @@ budgets are resolved against the clock arrival at the port registers there,
 and nothing outside the views is sourced. Each file is then read in a fresh
 ``sta`` session on the views' netlist with the kit's slow Liberty, where it
 must load without warning and leave no timing problem (both modes: 2 clocks,
-0 problems, on run r9's views). The files are in picoseconds and
+0 problems, on run r18's views). The files are in picoseconds and
 femtofarads (``set_units`` on their second line).
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 adds GAIN_FLOOR at offset 0x018, a programmable lower bound on
-the 64 band gains (*Challis-TSVAD interface*, section "Registers", in the
-patched tree). It is made as an ECO on release 1.0's routed database, so for
-the chip it is the same block with one more register:
+Release 1.1.1 has the registers of release 1.1, GAIN_FLOOR at offset 0x018
+included, and records every frame-done and frame-dropped event up to the
+first edge of ``rst_n`` (*Challis-TSVAD interface*, "Where requests meet").
+It is a new layout, so for the chip it replaces both earlier releases:
 
 - No port, pin, pin order, outline, supply pin or keep-out changes. The
-  abstract's pins and the reserved M7 tracks are those of release 1.0.
+  abstract equals release 1.0's line for line, reserved M7 tracks included.
 - Software that never writes 0x018 sees release 1.0's gains bit for bit,
   since the register resets to 0 and every gain is at least 1. A read of
-  0x018 is now answered OKAY (it was SLVERR).
-- The new logic sits in four places: the register beside the control port
-  on the west edge, its frame-start copy in the sequencer's area, the
-  second copy between that and the clamps, and the four clamps beside the
-  GRU's beat register and the output FIFO in the south-east. The two copies
-  are clocked by clones of their released clock gates, placed among them.
-  The new flip-flops join scan chains 4, 5 and 6, which grow from 1,986,
-  1,987 and 1,986 to 2,001, 2,002 and 2,001 flip-flops.
-- The clamp lengthens only paths inside the block, from the beat register
-  and the second copy to the output FIFO.
-
-The views of release 1.1 (``views/1.1``) are written by the release's view
-script from the ECO database of run r17 (``make eco-views``). Against
-release 1.0's views:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Difference from release 1.0
-   * - LEF
-     - none in the macro's pins, obstructions or size; the supply pins are
-       listed in the other order
-   * - Liberty, SS and FF
-     - the same 272 pins and 411 arcs. 15 arcs differ, all on the control
-       port. The clock-to-output of ``s_axil_rdata[2]`` is up to 6.8 ps
-       later at SS (3.3 ps at FF), that of ``s_axil_rdata[5]`` and
-       ``s_axil_rresp[1]`` up to 5.9 ps earlier, and the other arcs move by
-       at most 1.3 ps
-   * - SDC
-     - the same constraints; the reference pins of the port delays name
-       other clock-tree sinks
-   * - UPF
-     - none
-
-The abstract for the chip's floorplan can therefore stay release 1.0's. The
-port budgets of the control port are met with the later outputs, since
-they are timed inside the block against the same budgets by the ECO's
-sign-off.
-
+  0x018 is answered OKAY (SLVERR in release 1.0).
+- The timing models have the same 272 pins and 411 arcs as release 1.0's,
+  but their values come from the new layout. Against release 1.0's SS
+  model, table entries of clock-to-output are up to 93.9 ps later (the
+  AXI4-Lite readies, 48.7 ps at FF) or 45.5 ps earlier, and setup and hold
+  entries of the inputs move by up to 79.7 ps either way (36.3 ps at FF).
+  The top must be timed again on the new models; inside the block the
+  port budgets are met by sign-off as before.
+- The SDC and UPF keep their constraints. The reference pins of the port
+  delays name other clock-tree sinks.
