@@ -321,11 +321,9 @@ run passes on the current RTL with seeds 1, 2 and 3. It checks ``irq`` only
 Results and open points
 -----------------------
 
-With the current RTL every run passes in the sign-off build. The bench and
-mutant figures below come from the sign-off run of the bench and mutant
-checks on this testbench (``signoff run ... --only bench,mutants``), and
-the coverage figures from the recorded sign-off of run r7, whose testbench
-lacked only the stall count and drove the same stimulus.
+With the current RTL every run passes. The figures below come from the
+sign-off of run r19, the clean ``make signoff`` of commit 111ec18, whose
+bench, coverage, mutant and gate-level checks ran this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +338,13 @@ lacked only the stall count and drove the same stimulus.
      - 1,517
      - 1,600
    * - stalled cycles shown at the ports (run ``stall``, seed 3)
-     - 20,565
+     - 30,808 in 3 episodes
      - none
    * - line coverage
-     - 99.2%
+     - 99.2% (1,261 of 1,271)
      - 90%
    * - branch coverage
-     - 98.1%
+     - 98.2% (483 of 492)
      - 90%
    * - mutants over all modules
      - 30 of 30 (2 more proved equivalent)
@@ -354,11 +352,16 @@ lacked only the stall count and drove the same stimulus.
    * - mutants in control logic
      - 17 of 20 (1 more proved equivalent)
      - 14 of 20
+   * - gate-level runs
+     - all nine runs pass on the synthesized and on the routed netlist,
+       each from four start states
+     - every run
 
-The eight runs took 33 s together in that run. A scratch build that also
-recorded the stall copy of lane group 0 (not kept) showed that every one of
-the 20,565 counted cycles was stalled, out of 23,242 stalled cycles in the
-run, and the same held for stall seeds 1, 2, 4, 5 and 6.
+The nine runs took 148 s in that sign-off's bench check. For release 1.0's
+bench, a scratch build that also recorded the stall copy of lane group 0
+(not kept) showed that every cycle counted in run ``stall`` was stalled
+(20,565 of 23,242 stalled cycles in that run), and the same held for stall
+seeds 1, 2, 4, 5 and 6. That build was not made again with the gain floor.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -428,8 +431,6 @@ further scratch build, not kept, showed over those fourteen runs that the K
 pair's stall copy was high in up to 33,420 cycles of a run and never while a
 K command was pending, and that slot 65 was read up to 300 times in a run
 and never after ``rst_n`` before it had been written.
-
-The gate-level runs have not been made yet.
 
 Gain floor
 ----------
