@@ -259,3 +259,23 @@ at the fast corner read alone. Cells count everything but taps and filler.
      - 0 router violations; markers of the stage's check 295, 18, 4, 1, 0; none by sign-off or the deck
      - 14,840
      - `Release 1.1: the gain floor ECO, placed for timing <r12_gain_floor_eco.rst>`_
+   * - r18
+     - release 1.1.1: the release flow on the mended RTL with the gain floor (commit f7b4550), from an empty build folder in two steps, to the views; every own check passes; sign-off not run
+     - 95,283
+     - +23.8 (stage)
+     - 0
+     - +10.0 at FF (stage)
+     - 0
+     - 0 router violations after 7 passes
+     - 14,848 (at global routing)
+     - `Release 1.1.1: interrupt events at rst_n, laid out anew <r18_r19_event_holders.rst>`_
+   * - r19
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 111ec18: final DEF equal to run r18's; SIGNOFF PASS (29 checks), every own check passes; then ``--release`` on its build gives SIGNOFF PASS (30 checks, record compared)
+     - 95,283
+     - +23.8 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0 router violations after 7 passes; none by sign-off or the deck (111 of 551 windows)
+     - 14,848
+     - `Release 1.1.1: interrupt events at rst_n, laid out anew <r18_r19_event_holders.rst>`_
