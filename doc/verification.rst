@@ -537,9 +537,10 @@ the time. The first six frames of ``workload`` get 0xFFFF_FFFF, 0x8000,
 Results
 ~~~~~~~
 
-Every run passes on the 1.1 RTL in the sign-off run of design and bench on
-the patched tree (run benchG), and again in the run that adds coverage and
-mutants (run benchG2). Figures:
+The floor checks were first run on release 1.1's patched tree, in a
+sign-off run of design and bench (run benchG) and in one that added coverage
+and mutants (run benchG2). The figures of the whole bench are under
+"Results and open points". Those of the floor alone:
 
 .. list-table::
    :header-rows: 1
@@ -547,40 +548,22 @@ mutants (run benchG2). Figures:
    * - Figure
      - Result
      - Run
-   * - ``frame_cycles`` and ``frame_latency``
-     - 1,462 and 1,517, as in release 1.0
-     - benchG
    * - gains clamped, and at or above a floor of 2 or more
      - ``workload`` 2,373 and 2,363, ``stall`` 490 and 406,
        ``registers`` 358 and 218
      - benchG
-   * - stalled cycles shown at the ports (``stall``, seed 3)
-     - 30,808 in 3 episodes
-     - benchG
-   * - the eight runs together
-     - 1,019 us of simulated time, and 44.1 s and 35.7 s of wall time on a
-       loaded machine (22.7 s unloaded in an earlier run of benchG2, whose bench
-       differed only in one comment)
-     - benchG, benchG2
-   * - line and branch coverage
-     - 99.2% (1,260 of 1,270) and 98.2% (483 of 492), with no uncovered
-       line or branch in the floor logic
-     - benchG2
-   * - mutants over all modules and in control logic
-     - 30 of 30 (2 more proved equivalent) and 17 of 20 (1 more proved
-       equivalent)
+   * - coverage of the floor logic
+     - no uncovered line or branch
      - benchG2
 
-The three control survivors are the ones listed under "Surviving mutants".
 Two mutants of the draw fall in the floor logic and both are caught: the
 reset value of FLOOR[8] inverted (by ``reset_cfg``) and bit 2 of the gain
 stuck at 0 in the comparison of beat lane 1 (by ``stall``). The second one
 survived a first run of the check, in which the random floors were one of
 the frame's gains or one above it. It shows only with a floor 1 to 3 below a
 gain of that lane whose bit 2 is set, and it led to the floors near a gain
-described above. The stalled-cycle count depends on the traffic, which the
-floor writes and the held beats change, so it differs from the figure of
-release 1.0.
+described above. The stalled-cycle count of run ``stall`` depends on the traffic, which the
+floor writes and the held beats change, so it is not release 1.0's 20,565.
 
 The new checks were also run outside sign-off, with Verilator built as the
 bench check builds it, on release 1.0's RTL and on scratch copies of the 1.1
